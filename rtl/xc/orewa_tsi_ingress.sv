@@ -1,0 +1,110 @@
+// Ingress time-slot interchange I_p
+//
+// Slot words are written in slot order and read in map order, one of each per
+// div2 cycle, through two pages of 80 rows that alternate every slot cycle.
+// The lane-valid and source-failed bits of each row sit in a flop array beside
+// the macro. A read address of 80 to 127 gives an empty word.
+module orewa_tsi_ingress
+  import orewa_pkg::*;
+(
+  input  logic                 clk_sys,
+  input  logic                 clk_div2,
+  input  logic                 rst_div2_n,
+  input  logic                 sys_phase,
+  input  logic [SLOT_BITS:0]   write_tap,
+  input  logic [WORD_BITS-1:0] write_word,
+  input  logic [LANES-1:0]     write_lanes,
+  input  logic                 write_fail,
+  input  logic                 read_page,
+  input  logic [SLOT_BITS-1:0] read_field,
+  output logic [WORD_BITS-1:0] read_word,
+  output logic [LANES-1:0]     read_lanes,
+  output logic                 read_fail
+);
+
+  logic rst_q;
+
+  always_ff @(posedge clk_div2) begin
+    rst_q <= rst_div2_n;
+  end
+
+  // Write request, slot order
+  logic                 write_enable_q;
+  logic                 write_page_q;
+  logic [SLOT_BITS-1:0] write_slot_q;
+  logic [WORD_BITS-1:0] write_word_q;
+  logic [LANES-1:0]     write_lanes_q;
+  logic                 write_fail_q;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_q) begin
+      write_enable_q <= 1'b0;
+      write_page_q <= 1'b0;
+      write_slot_q <= '0;
+    end else begin
+      write_enable_q <= 1'b1;
+      write_page_q <= write_tap[SLOT_BITS];
+      write_slot_q <= write_tap[SLOT_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    write_word_q <= write_word;
+    write_lanes_q <= write_lanes;
+    write_fail_q <= write_fail;
+  end
+
+  // Read request, map order
+  logic                 read_live_q;
+  logic                 read_page_q;
+  logic [SLOT_BITS-1:0] read_field_q;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_q) begin
+      read_live_q <= 1'b0;
+      read_page_q <= 1'b0;
+      read_field_q <= '0;
+    end else begin
+      read_live_q <= read_field < SLOT_BITS'(NUM_SLOTS);
+      read_page_q <= read_page;
+      read_field_q <= read_field;
+    end
+  end
+
+  // Macro
+  logic [WORD_BITS-1:0] macro_word;
+
+  orewa_tsi_ram u_ram (
+    .clk_sys(clk_sys),
+    .sys_phase(sys_phase),
+    .read_addr({read_page_q, read_field_q}),
+    .read_enable(read_live_q),
+    .write_addr({write_page_q, write_slot_q}),
+    .write_enable(write_enable_q),
+    .write_data(write_word_q),
+    .read_data(macro_word)
+  );
+
+  // Side flags: lane valids and source failed
+  logic [LANES:0] flags [2][NUM_SLOTS];
+
+  always_ff @(posedge clk_div2) begin
+    if (write_enable_q) begin
+      flags[write_page_q][write_slot_q] <= {write_lanes_q, write_fail_q};
+    end
+  end
+
+  // Read data, emptied for a row that reads nothing
+  logic [WORD_BITS-1:0] read_word_q;
+  logic [LANES:0]       read_flags_q;
+
+  always_ff @(posedge clk_div2) begin
+    read_word_q <= read_live_q ? macro_word : '0;
+    read_flags_q <= read_live_q ? flags[read_page_q][read_field_q] : '0;
+  end
+
+  assign read_word = read_word_q;
+  assign read_lanes = read_flags_q[LANES:1];
+  assign read_fail = read_flags_q[0];
+
+endmodule
