@@ -34,7 +34,7 @@ package orewa_pkg;
 
   // Scan
   localparam int PORT_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 24;
 
   // AXI4-Lite
   localparam int AXI_ADDR_BITS = 16;

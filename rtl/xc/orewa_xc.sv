@@ -6,8 +6,8 @@ module orewa_xc (
   input  logic         div_align_pulse,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out,
+  input  logic [55:0]  scan_in,
+  output logic [55:0]  scan_out,
   input  logic         s_axi_aresetn,
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
@@ -105,8 +105,8 @@ module orewa_xc (
 
   // The top's own chains are stitched after the floorplan; the partitions'
   // chains pass straight through to their pins
-  assign scan_out[15:0] = '0;
-  assign scan_out[47:16] = {port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
+  assign scan_out[23:0] = '0;
+  assign scan_out[55:24] = {port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
 
   // Clocks, phases and resets
   orewa_clocking u_clocking (
@@ -233,7 +233,7 @@ module orewa_xc (
     .cfg_rdata(cfg_rdata[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
+    .scan_in(scan_in[31:24]),
     .scan_out(port_scan_out[0]),
     .rx_clk(rx_clk_0),
     .rx_rst_n(rx_rst_n_0),
@@ -271,7 +271,7 @@ module orewa_xc (
     .cfg_rdata(cfg_rdata[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
+    .scan_in(scan_in[39:32]),
     .scan_out(port_scan_out[1]),
     .rx_clk(rx_clk_1),
     .rx_rst_n(rx_rst_n_1),
@@ -309,7 +309,7 @@ module orewa_xc (
     .cfg_rdata(cfg_rdata[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[39:32]),
+    .scan_in(scan_in[47:40]),
     .scan_out(port_scan_out[2]),
     .rx_clk(rx_clk_2),
     .rx_rst_n(rx_rst_n_2),
@@ -347,7 +347,7 @@ module orewa_xc (
     .cfg_rdata(cfg_rdata[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:40]),
+    .scan_in(scan_in[55:48]),
     .scan_out(port_scan_out[3]),
     .rx_clk(rx_clk_3),
     .rx_rst_n(rx_rst_n_3),
