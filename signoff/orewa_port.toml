@@ -1,0 +1,46 @@
+# Orewa-XC port partition
+include = "signoff/orewa_port.limits.toml"
+design = "designs/orewa_port.json"
+
+[files]
+synth = "build/orewa_port/synth.v"
+def = "build/orewa_port/final.def"
+gds = "build/orewa_port/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/orewa_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orewa_port_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# Crossings from rx_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_write.write_count_gray", "u_rx_write.restart_level", "u_rx_write.fail_level", "u_rx_write.slot0_toggle"]
+reason = "Gray write count, restart level, fail level and slot-0 toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_write.slot0_count", "u_rx_write.seq_error_count"]
+reason = "held from the slot-0 capture until the next one, and loaded on the read side only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partition's reset synchronizers"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
