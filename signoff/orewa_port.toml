@@ -44,3 +44,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# Port budgets of the partition. The north ports leave half of their
+# clock's period to the top; the south ports carry the chip's budgets.
+[[timing.port]]
+name = ["rx_data", "rx_slot", "rx_frame", "rx_fail"]
+modes = ["func"]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["tx_data", "tx_pair", "tx_valid"]
+modes = ["func"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["ctl_phase"]
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = ["ctl_slot", "ctl_commit", "egr_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes = ["func"]
+input_ns = [0.0, 0.8889]
+
+[[timing.port]]
+name = ["ing_*", "cfg_ack", "cfg_rdata"]
+modes = ["func"]
+output_ns = [0.0, 0.8889]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+output_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = ["rx_data", "rx_slot", "rx_frame", "rx_fail", "tx_data", "tx_pair", "tx_valid", "ctl_phase", "ctl_slot", "ctl_commit", "egr_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "ing_*", "cfg_ack", "cfg_rdata", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
