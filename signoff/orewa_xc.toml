@@ -2,6 +2,9 @@
 include = "signoff/orewa_xc.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build/orewa_xc/port_views"
+
 [files]
 synth = "build/orewa_xc/synth.v"
 def = "build/orewa_xc/final.def"
@@ -31,9 +34,9 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "orewa_port"
-lef = "build/orewa_port/views/orewa_port.lef"
+lef = "$views/orewa_port.lef"
 gds = "build/orewa_port/final.gds"
-lib = { slow = "build/orewa_port/views/orewa_port_slow.lib", typical = "build/orewa_port/views/orewa_port_typical.lib", fast = "build/orewa_port/views/orewa_port_fast.lib" }
+lib = { slow = "$views/orewa_port_slow.lib", typical = "$views/orewa_port_typical.lib", fast = "$views/orewa_port_fast.lib" }
 
 # Crossings
 [[crossing]]
@@ -48,3 +51,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched after global placement"
+
+# Scan ports in the functional mode: the chains stand still
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Functional ports in scan shift: nothing drives them, budgets as in func
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.97]
+output_ns = [0.0, 0.97]
+
+[[timing.port]]
+name = ["mframe_pulse", "div_align_pulse"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["rx_data_*", "rx_slot_*", "rx_frame_*", "rx_fail_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["tx_data_*", "tx_pair_*", "tx_valid_*"]
+modes = ["shift"]
+output_ns = [0.0, 1.6]

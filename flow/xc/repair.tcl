@@ -1,0 +1,21 @@
+# orewa_xc repair after placement: port buffers, slew and load, setup
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/xc/settings.tcl
+open_stage 4_global_place
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# A buffer at each port that switches; the clocks get theirs from the tree,
+# and the mode inputs are held constant in both modes.
+buffer_ports -inputs -outputs
+
+repair_design
+repair_timing -setup -skip_pin_swap
+
+clock_summary [file join [env_list RESULTS_DIR] 5_repair_timing.tsv]
+report_design_area
+
+save_stage 5_repair
+write_def [file join [env_list RESULTS_DIR] 5_repair.def]

@@ -1,0 +1,30 @@
+# orewa_xc flow settings, by stage
+
+# Floorplan
+set die_sites 9074
+set die_rows 704
+set core_margin_rows 8
+set partition_lift_rows 20
+set partition_channel_max 10.8
+set band_height 35.1
+set keepout_size 60.0
+set keepout_clearance 5.0
+set tsi_channel_sites 320
+set map_channel_sites 300
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set divider_box_size {6.0 3.0}
+
+# Taps and grid
+set tap_distance 25
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+# Nets with more loads than this are the clocks before their tree
+set route_skip_fanout 1000
+
+# Placement
+set place_density 0.55
