@@ -2,9 +2,9 @@
 // ctl_slot = n, so every port gives the same slot in the same cycle.
 // Each context holds the write count of its slot's oldest unread word, less
 // the slot number, so that one broadcast value aligns all of them. A visit
-// looks up the context early, compares it with the synchronized write count,
-// and reads up to two words, one on each clk_sys edge; words the writer has
-// lapped are skipped and counted, never delivered.
+// looks up its context, compares it with the synchronized write count, and
+// reads up to two words; words the writer has lapped are skipped and counted,
+// never delivered. Every div2 cycle holds exactly two ring reads.
 // With 40 contexts two slots use one context: the even slot decides for both
 // and the odd slot in the next cycle repeats that decision one word later.
 module orewa_align
@@ -17,7 +17,6 @@ module orewa_align
   input  logic                                 sys_rst_n,
   input  logic                                 div2_rst_n,
 
-  input  logic                                 ctl_phase,
   input  logic [SLOT_BITS-1:0]                 ctl_slot,
 
   input  logic [COUNT_BITS-1:0]                write_count_gray,
@@ -88,31 +87,36 @@ module orewa_align
   // Visit pipeline
   logic [SLOT_BITS-1:0]          slot_s0;
   logic [INDEX_BITS-1:0]         index_s0;
+  logic                          reads_context;
+  logic                          drop_s1;
+  logic                          drop_s2;
+  logic                          drop_s3;
+  logic [PHASE_BITS-1:0]         context_lookup;
   logic                          valid_s1;
   logic [SLOT_BITS-1:0]          slot_s1;
   logic [INDEX_BITS-1:0]         index_s1;
   logic [PHASE_BITS-1:0]         context_s1;
+  logic [PHASE_BITS-1:0]         phase_s1;
   logic                          valid_s2;
   logic [SLOT_BITS-1:0]          slot_s2;
   logic [INDEX_BITS-1:0]         index_s2;
   logic [PHASE_BITS-1:0]         base_s2;
-  logic [PHASE_BITS-1:0]         phase_s2;
+  logic [PHASE_BITS-1:0]         compare_s2;
+  logic [RING_ADDR_BITS-1:0]     candidate_s2 [CANDIDATES];
+  logic                          keep_s2;
   logic                          valid_s3;
-  logic [SLOT_BITS-1:0]          slot_s3;
+  logic                          writeback_s3;
   logic [INDEX_BITS-1:0]         index_s3;
   logic [PHASE_BITS-1:0]         base_s3;
-  logic [PHASE_BITS-1:0]         compare_s3;
-  logic [RING_ADDR_BITS-1:0]     candidate_s3 [CANDIDATES];
-  logic                          valid_s4;
-  logic                          writeback_s4;
-  logic [INDEX_BITS-1:0]         index_s4;
-  logic [PHASE_BITS-1:0]         base_s4;
-  logic [2:0]                    advance_s4;
-  logic [2:0]                    drop_s4;
-  logic                          first_valid_s4;
-  logic                          second_valid_s4;
-  logic [RING_ADDR_BITS-1:0]     first_addr_s4;
-  logic [RING_ADDR_BITS-1:0]     second_addr_s4;
+  logic [2:0]                    advance_s3;
+  logic [2:0]                    skipped_s3;
+  logic                          first_valid_s3;
+  logic                          second_valid_s3;
+  logic [RING_ADDR_BITS-1:0]     first_addr_s3;
+  logic [RING_ADDR_BITS-1:0]     second_addr_s3;
+  logic                          fail_s3;
+  logic                          keep_s3;
+  logic [LANES-1:0]              lane_valid_s4;
   logic                          fail_s4;
   logic [LANES-1:0]              lane_valid_s5;
   logic                          fail_s5;
@@ -135,8 +139,16 @@ module orewa_align
   logic [16:0]                   dropped_sum;
 
   // Ring read
-  logic                          phase_q;
-  logic [LANE_BITS-1:0]          lane0_q;
+  logic                          read_toggle;
+  logic                          toggle_sample;
+  logic                          first_half;
+  logic                          after_first;
+  logic                          read_slot;
+  logic [1:0]                    read_enable;
+  logic [LANE_BITS-1:0]          lane0_capture;
+  logic [LANE_BITS-1:0]          lane1_capture;
+  logic [LANE_BITS-1:0]          lane0_hold;
+  logic [LANE_BITS-1:0]          lane1_hold;
 
   always_ff @(posedge clk_sys) begin
     sys_rst_q <= sys_rst_n;
@@ -248,23 +260,32 @@ module orewa_align
     end
   end
 
-  assign dropped_sum = {1'b0, dropped_count} + 17'(drop_s4);
-
-  always_ff @(posedge clk_div2) begin
-    if (!div2_rst_q) begin
-      dropped_count <= '0;
-    end else if (valid_s4 && aligned) begin
-      dropped_count <= dropped_sum[16] ? '1 : dropped_sum[15:0];
-    end
-  end
-
   // Stage 0: slot request
   always_ff @(posedge clk_div2) begin
     slot_s0 <= ctl_slot;
     index_s0 <= INDEX_BITS'(ctl_slot >> PAIRED);
   end
 
-  // Stage 1: context lookup
+  // A context is written back three div2 cycles after its lookup. When
+  // ctl_slot jumps (a moved multiframe) a slot can come back before that, so
+  // the visits in flight on the same context are dropped. The new visit then
+  // reads the context they left untouched, and no word is delivered twice.
+  // An odd slot of a context pair reads no context and drops nothing.
+  assign reads_context = (slot_s0 < SLOT_BITS'(NUM_SLOTS)) && !(PAIRED && slot_s0[0]);
+  assign drop_s1 = reads_context && (index_s1 == index_s0);
+  assign drop_s2 = reads_context && (index_s2 == index_s0);
+  assign drop_s3 = reads_context && (index_s3 == index_s0);
+
+  // Stage 1: context lookup, defined for every index
+  always_comb begin
+    context_lookup = '0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (index_s0 == INDEX_BITS'(c)) begin
+        context_lookup = context_base[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_q) begin
       valid_s1 <= 1'b0;
@@ -273,40 +294,29 @@ module orewa_align
     end
     slot_s1 <= slot_s0;
     index_s1 <= index_s0;
-    context_s1 <= context_base[index_s0];
+    context_s1 <= context_lookup;
   end
 
-  // Stage 2: phase of the slot
+  // Stage 2: phase of the slot and ring addresses of its next words
+  assign phase_s1 = context_s1 + PHASE_BITS'(slot_s1);
+
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_q) begin
       valid_s2 <= 1'b0;
     end else begin
-      valid_s2 <= valid_s1 && aligned;
+      valid_s2 <= valid_s1 && aligned && !drop_s1;
     end
     slot_s2 <= slot_s1;
     index_s2 <= index_s1;
     base_s2 <= context_s1;
-    phase_s2 <= context_s1 + PHASE_BITS'(slot_s1);
-  end
-
-  // Stage 3: ring addresses of the slot's next words
-  always_ff @(posedge clk_div2) begin
-    if (!div2_rst_q) begin
-      valid_s3 <= 1'b0;
-    end else begin
-      valid_s3 <= valid_s2 && aligned;
-    end
-    slot_s3 <= slot_s2;
-    index_s3 <= index_s2;
-    base_s3 <= base_s2;
-    compare_s3 <= phase_s2 + PHASE_BITS'(PAIRED);
+    compare_s2 <= phase_s1 + PHASE_BITS'(PAIRED);
     for (int m = 0; m < CANDIDATES; m++) begin
-      candidate_s3[m] <= phase_s2[RING_ADDR_BITS-1:0] + RING_ADDR_BITS'(m * NUM_SLOTS);
+      candidate_s2[m] <= phase_s1[RING_ADDR_BITS-1:0] + RING_ADDR_BITS'(m * NUM_SLOTS);
     end
   end
 
-  // Stage 4: decision against the write count
-  assign waiting = write_count_ext - compare_s3;
+  // Stage 3: decision against the write count
+  assign waiting = write_count_ext - compare_s2;
   assign not_written = (waiting == '0) || (waiting >= PHASE_BITS'(FUTURE_LIMIT));
 
   always_comb begin
@@ -327,8 +337,8 @@ module orewa_align
     end
   end
 
-  assign odd_visit = PAIRED && slot_s3[0];
-  assign pair_hit = pair_valid && (pair_slot == slot_s3[SLOT_BITS-1:1]);
+  assign odd_visit = PAIRED && slot_s2[0];
+  assign pair_hit = pair_valid && (pair_slot == slot_s2[SLOT_BITS-1:1]);
 
   always_comb begin
     if (odd_visit) begin
@@ -343,40 +353,44 @@ module orewa_align
     end
   end
 
+  assign keep_s2 = valid_s2 && aligned && !drop_s2;
+
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_q) begin
-      valid_s4 <= 1'b0;
-      writeback_s4 <= 1'b0;
-      first_valid_s4 <= 1'b0;
-      second_valid_s4 <= 1'b0;
+      valid_s3 <= 1'b0;
+      writeback_s3 <= 1'b0;
+      first_valid_s3 <= 1'b0;
+      second_valid_s3 <= 1'b0;
       pair_valid <= 1'b0;
     end else begin
-      valid_s4 <= valid_s3 && aligned;
-      writeback_s4 <= valid_s3 && aligned && !odd_visit;
-      first_valid_s4 <= valid_s3 && aligned && (count_now != 2'd0);
-      second_valid_s4 <= valid_s3 && aligned && (count_now == 2'd2);
-      pair_valid <= PAIRED && valid_s3 && aligned && !slot_s3[0];
+      valid_s3 <= keep_s2;
+      writeback_s3 <= keep_s2 && !odd_visit;
+      first_valid_s3 <= keep_s2 && (count_now != 2'd0);
+      second_valid_s3 <= keep_s2 && (count_now == 2'd2);
+      pair_valid <= PAIRED && keep_s2 && !slot_s2[0];
     end
-    pair_slot <= slot_s3[SLOT_BITS-1:1];
+    pair_slot <= slot_s2[SLOT_BITS-1:1];
     pair_skip <= skip_now;
     pair_count <= count_now;
-    index_s4 <= index_s3;
-    base_s4 <= base_s3;
-    advance_s4 <= skip_now + 3'(count_now);
-    drop_s4 <= skip_now;
-    first_addr_s4 <= candidate_s3[skip_now];
-    second_addr_s4 <= candidate_s3[skip_now+3'd1];
-    fail_s4 <= ing_port_fail;
+    index_s3 <= index_s2;
+    base_s3 <= base_s2;
+    advance_s3 <= skip_now + 3'(count_now);
+    skipped_s3 <= skip_now;
+    first_addr_s3 <= candidate_s2[skip_now];
+    second_addr_s3 <= candidate_s2[skip_now+3'd1];
+    fail_s3 <= ing_port_fail;
   end
 
-  // Stage 5: context update
-  assign next_base = base_s4 + PHASE_BITS'(advance_s4) * SLOT_STRIDE;
+  // Stage 4: context update
+  assign keep_s3 = valid_s3 && aligned && !drop_s3;
+  assign next_base = base_s3 + PHASE_BITS'(advance_s3) * SLOT_STRIDE;
+  assign dropped_sum = {1'b0, dropped_count} + 17'(skipped_s3);
 
   always_ff @(posedge clk_div2) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (load_pipe[1]) begin
         context_base[c] <= align_base;
-      end else if (writeback_s4 && aligned && (index_s4 == INDEX_BITS'(c))) begin
+      end else if (writeback_s3 && keep_s3 && (index_s3 == INDEX_BITS'(c))) begin
         context_base[c] <= next_base;
       end
     end
@@ -384,32 +398,74 @@ module orewa_align
 
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_q) begin
+      dropped_count <= '0;
+    end else if (keep_s3) begin
+      dropped_count <= dropped_sum[16] ? '1 : dropped_sum[15:0];
+    end
+  end
+
+  // Stages 4 and 5: lane valids wait for the ring reads
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_q) begin
+      lane_valid_s4 <= '0;
       lane_valid_s5 <= '0;
     end else begin
-      lane_valid_s5 <= {second_valid_s4, first_valid_s4} & {LANES{aligned}};
+      lane_valid_s4 <= {second_valid_s3, first_valid_s3} & {LANES{keep_s3}};
+      lane_valid_s5 <= lane_valid_s4 & {LANES{aligned}};
     end
+    fail_s4 <= fail_s3;
     fail_s5 <= fail_s4;
   end
 
-  // Ring read. The first word is read at the div2 edge after the decision
-  // and the second at the edge between, with addresses from div2 registers.
-  always_ff @(posedge clk_sys) begin
-    phase_q <= ctl_phase;
-  end
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_read_port
-    always_ff @(posedge clk_sys) begin
-      if (!sys_rst_q) begin
-        ring_ren[copy] <= 1'b0;
-      end else begin
-        ring_ren[copy] <= phase_q ? first_valid_s4 : second_valid_s4;
-      end
-      ring_raddr[copy] <= phase_q ? first_addr_s4 : second_addr_s4;
+  // Ring read phase. The toggle moves at every div2 rising edge, so it
+  // differs from its clk_sys sample exactly in the first clk_sys cycle of a
+  // div2 cycle, however long a divider hold makes the second part.
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_q) begin
+      read_toggle <= 1'b0;
+    end else begin
+      read_toggle <= !read_toggle;
     end
   end
 
   always_ff @(posedge clk_sys) begin
-    lane0_q <= ring_rdata;
+    toggle_sample <= read_toggle;
+    after_first <= first_half;
+  end
+
+  assign first_half = read_toggle ^ toggle_sample;
+  assign read_slot = first_half | after_first;
+
+  // Ring reads. The first word of a visit is read at the edge that ends the
+  // second clk_sys cycle of its decision cycle, the second word at the E1
+  // edge after it. Any cycle that a hold adds reads nothing, so the first
+  // word stays on the macro output until it is taken at that E1 edge.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_read_port
+    always_ff @(posedge clk_sys) begin
+      if (!sys_rst_q) begin
+        read_enable[copy] <= 1'b0;
+      end else begin
+        read_enable[copy] <= first_half ? first_valid_s3 : second_valid_s3;
+      end
+      ring_raddr[copy] <= first_half ? first_addr_s3 : second_addr_s3;
+    end
+
+    assign ring_ren[copy] = read_enable[copy] & read_slot;
+  end
+
+  // Word capture. Registers read by div2 logic change only at E1, so that
+  // simulation, where a div2 register sees the new value of a clk_sys
+  // register updated at the same edge, agrees with silicon. The second word
+  // is taken at the edge after its read, which can be E0, and moved on at E1.
+  always_ff @(posedge clk_sys) begin
+    if (first_half) begin
+      lane0_capture <= ring_rdata;
+      lane0_hold <= lane0_capture;
+      lane1_hold <= lane1_capture;
+    end
+    if (after_first) begin
+      lane1_capture <= ring_rdata;
+    end
   end
 
   // Stage 6: slot word
@@ -421,7 +477,7 @@ module orewa_align
       ing_valid <= lane_valid_s5 & {LANES{aligned}};
       ing_fail <= fail_s5;
     end
-    ing_data <= {ring_rdata, lane0_q};
+    ing_data <= {lane1_hold, lane0_hold};
   end
 
 endmodule

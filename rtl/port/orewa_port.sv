@@ -173,7 +173,9 @@ module orewa_port
     .rdata(ring_rdata[127:64])
   );
 
-  // Alignment read side
+  // Alignment read side. ctl_phase is not read: the read side needs the phase
+  // of the clk_sys cycle it is in, also during a divider hold, and takes it
+  // from a div2 toggle of its own.
   orewa_align #(
     .NUM_CONTEXTS(NUM_CONTEXTS)
   ) u_align (
@@ -181,7 +183,6 @@ module orewa_port
     .clk_div2(clk_div2),
     .sys_rst_n(sys_rst_sync_n),
     .div2_rst_n(div2_rst_sync_n),
-    .ctl_phase(ctl_phase),
     .ctl_slot(ctl_slot),
     .write_count_gray(write_count_gray),
     .restart_level(restart_level),

@@ -14,12 +14,15 @@ module orewa_port_unit_tb;
 
   // Clocks
   logic clk_sys = 1'b0;
-  logic clk_div2 = 1'b0;
-  logic clk_div4 = 1'b0;
+  logic clk_div2;
+  logic clk_div4;
+  logic div2_flop = 1'b0;
+  logic div4_flop = 1'b0;
+  logic [1:0] divider_count = 2'd0;
+  int   hold_cycles = 0;
   logic ctl_phase = 1'b0;
   logic rx_clk = 1'b0;
   real  rx_half = RX_NOMINAL * (1.0 - 100.0e-6) / 2.0;
-  int   sys_edges = 0;
 
   // DUT ports
   logic                     ctl_rst_n = 1'b0;
@@ -90,43 +93,62 @@ module orewa_port_unit_tb;
     .scan_out(scan_out)
   );
 
-  // Check bookkeeping
-  int checks = 0;
-  int failures = 0;
+  // Check bookkeeping, per test
+  int    checks = 0;
+  int    failures = 0;
+  string test_name = "bring-up";
+  string test_order [$];
+  int    test_checks [string];
+  int    test_failures [string];
 
   function automatic void check(bit condition, string what);
     checks++;
+    test_checks[test_name]++;
     if (!condition) begin
       failures++;
-      if (failures <= 20) begin
-        $display("FAIL at %0t ps: %s", $time, what);
+      test_failures[test_name]++;
+      if (test_failures[test_name] <= 12) begin
+        $display("FAIL at %0t ps [%s]: %s", $time, test_name, what);
       end
     end
   endfunction
 
-  // clk_sys, div2 and div4 from one process, so that their edges coincide.
-  // ctl_phase is driven like a register output.
-  initial begin
-    forever begin
-      #(SYS_HALF);
-      clk_sys = 1'b1;
-      if (sys_edges % 2 == 0) begin
-        clk_div2 = 1'b1;
-      end else begin
-        clk_div2 = 1'b0;
-      end
-      if (sys_edges % 4 == 0) begin
-        clk_div4 = 1'b1;
-      end
-      if (sys_edges % 4 == 2) begin
-        clk_div4 = 1'b0;
-      end
-      ctl_phase <= sys_edges[0];
-      sys_edges++;
-      #(SYS_HALF);
-      clk_sys = 1'b0;
+  function automatic void start_test(string name);
+    if (test_order.size() > 0) begin
+      $display("  %s: %0d words misplaced, %0d repeated or out of order, %0d unknown lookups", test_name, misplaced_words, repeated_words, unknown_lookups);
     end
+    misplaced_words = 0;
+    repeated_words = 0;
+    unknown_lookups = 0;
+    test_name = name;
+    test_order.push_back(name);
+    test_checks[name] = 0;
+    test_failures[name] = 0;
+    $display("test %s at %0t ps", name, $time);
+  endfunction
+
+  // Dividers as the top builds them: flops on clk_sys decoding the next
+  // count, so that in zero-delay simulation div2 and div4 rise a delta after
+  // the clk_sys registers have updated. A hold keeps count 3, with both
+  // divided clocks low and ctl_phase at 1, for hold_cycles extra cycles.
+  always #(SYS_HALF) clk_sys = ~clk_sys;
+
+  always @(posedge clk_sys) begin
+    logic [1:0] count_next;
+    if (divider_count == 2'd3 && hold_cycles > 0) begin
+      count_next = 2'd3;
+      hold_cycles--;
+    end else begin
+      count_next = divider_count + 2'd1;
+    end
+    divider_count <= count_next;
+    div2_flop <= ~count_next[0];
+    div4_flop <= ~count_next[1];
+    ctl_phase <= count_next[0];
   end
+
+  assign clk_div2 = div2_flop;
+  assign clk_div4 = div4_flop;
 
   initial begin
     #(333.3);
@@ -217,6 +239,16 @@ module orewa_port_unit_tb;
   int      words_delivered = 0;
   int      fail_marked = 0;
   int      request_slot = 0;
+  int      forced_slots [$];
+  int      jump_to = -1;
+  bit      allow_loss = 1'b0;
+  int      two_word_visits = 0;
+  int      empty_range_visits = 0;
+  int      lookups_checked = 0;
+  int      unknown_lookups = 0;
+  int      first_words_skipped = 0;
+  int      misplaced_words = 0;
+  int      repeated_words = 0;
 
   // Failed words must carry the source-failed bit. Words written in the
   // 128-word tail, or read while the level rises, may carry it or not.
@@ -256,14 +288,27 @@ module orewa_port_unit_tb;
     check(word[39:20] == (20'(index) ^ 20'h5A5A5) && word[19:0] == (20'(seq) ^ 20'h3C3C3), "ingress lane check pattern");
     check(word_slot == slot, $sformatf("slot identity: lane of slot %0d in slot %0d", word_slot, slot));
     if (word_slot != slot) begin
+      misplaced_words++;
       return;
     end
+    if (slot_seen[slot] && gen == last_generation[slot] && seq <= last_seq[slot]) begin
+      repeated_words++;
+    end
     if (slot_seen[slot] && gen == last_generation[slot]) begin
-      check(seq == last_seq[slot] + 1, $sformatf("slot %0d sequence %0d after %0d", slot, seq, last_seq[slot]));
+      if (allow_loss) begin
+        check(seq > last_seq[slot], $sformatf("slot %0d sequence %0d after %0d, repeated or out of order", slot, seq, last_seq[slot]));
+      end else begin
+        check(seq == last_seq[slot] + 1, $sformatf("slot %0d sequence %0d after %0d", slot, seq, last_seq[slot]));
+      end
     end else begin
       check(!slot_seen[slot] || gen > last_generation[slot], $sformatf("slot %0d stale generation %0d", slot, gen));
       check(generation_known[gen], $sformatf("slot %0d generation %0d before its acquisition", slot, gen));
-      check(seq == first_seq[gen][slot], $sformatf("slot %0d first word %0d of generation %0d, expected %0d", slot, seq, gen, first_seq[gen][slot]));
+      // The first word can be lapped already at the first visit after an
+      // alignment. It is then skipped and counted in DROPPED.
+      check(seq == first_seq[gen][slot] || seq == first_seq[gen][slot] + 1, $sformatf("slot %0d first word %0d of generation %0d, expected %0d", slot, seq, gen, first_seq[gen][slot]));
+      if (seq == first_seq[gen][slot] + 1) begin
+        first_words_skipped++;
+      end
     end
     slot_seen[slot] = 1'b1;
     last_generation[slot] = gen;
@@ -285,6 +330,13 @@ module orewa_port_unit_tb;
       slot = request_history.pop_front();
       if (ctl_rst_n) begin
         check(ing_valid != 2'b10, "lane 1 valid without lane 0");
+        if (slot >= NUM_SLOTS) begin
+          check(ing_valid == 2'b00, $sformatf("word delivered for slot %0d, out of range", slot));
+          empty_range_visits++;
+        end
+        if (ing_valid == 2'b11) begin
+          two_word_visits++;
+        end
         if (ing_valid[0]) begin
           check_lane(ing_data[127:0], slot, ing_fail);
         end
@@ -293,8 +345,28 @@ module orewa_port_unit_tb;
         end
       end
     end
-    ctl_slot <= SLOT_BITS'(request_slot);
-    request_slot = (request_slot + 1) % NUM_SLOTS;
+    if (jump_to >= 0) begin
+      request_slot = jump_to;
+      jump_to = -1;
+    end
+    if (forced_slots.size() > 0) begin
+      ctl_slot <= SLOT_BITS'(forced_slots.pop_front());
+    end else begin
+      ctl_slot <= SLOT_BITS'(request_slot);
+      request_slot = (request_slot + 1) % NUM_SLOTS;
+    end
+  end
+
+  // The context lookup must be defined for every slot request, also for
+  // slots 80 to 127 (visible as X in a four-state simulation only)
+  always @(posedge clk_div2) begin
+    if (dut.u_align.aligned && dut.u_align.slot_s1 >= SLOT_BITS'(NUM_SLOTS)) begin
+      lookups_checked++;
+      if ($isunknown(dut.u_align.context_s1)) begin
+        unknown_lookups++;
+      end
+      check(!$isunknown(dut.u_align.context_s1), $sformatf("context lookup of slot %0d is unknown", dut.u_align.slot_s1));
+    end
   end
 
   // Protection latency, rx_fail at the pin to ing_port_fail
@@ -502,20 +574,66 @@ module orewa_port_unit_tb;
     repeat (count * NUM_SLOTS) @(posedge clk_div2);
   endtask
 
+  // div2 periods in clk_sys cycles, to see that the holds happened
+  int      div2_periods [8];
+  realtime last_div2_rise = 0;
+
+  always @(posedge clk_div2) begin
+    int cycles;
+    if (last_div2_rise > 0) begin
+      cycles = int'(($realtime - last_div2_rise) / (2.0 * SYS_HALF));
+      div2_periods[cycles > 7 ? 7 : cycles]++;
+    end
+    last_div2_rise = $realtime;
+  end
+
+  task automatic divider_hold(int cycles);
+    wait (divider_count != 2'd3);
+    hold_cycles = cycles;
+    wait (hold_cycles == 0);
+  endtask
+
+  task automatic slot_jump(int target);
+    @(posedge clk_div2);
+    jump_to = target;
+    @(posedge clk_div2);
+  endtask
+
+  task automatic check_slots_kept_up(int lag);
+    for (int n = 0; n < NUM_SLOTS; n++) begin
+      check(slot_seen[n] && last_generation[n] == generation && last_seq[n] >= slot_seq[n] - lag, $sformatf("slot %0d delivered up to %0d of %0d", n, last_seq[n], slot_seq[n]));
+    end
+  endtask
+
+  task automatic read_value(int addr, output logic [31:0] value);
+    cfg_access(1'b0, addr, '0, value);
+  endtask
+
   // Sequence
   logic [79:0] mask_one;
   logic [79:0] mask_two;
+  string       selected = "all";
+
+  function automatic bit selected_test(string name);
+    return (selected == "all") || (selected == name);
+  endfunction
 
   initial begin
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int          two_word_before;
+
     for (int n = 0; n < NUM_SLOTS; n++) begin
       slot_seq[n] = 0;
       slot_seen[n] = 1'b0;
       pacer_lanes[n] = 0;
     end
+    void'($value$plusargs("test=%s", selected));
     mask_one = {16'hF0F1, 32'h1234_5678, 32'hFFFF_0F0F};
     mask_two = {16'h0FFF, 32'hA5A5_5A5A, 32'h8000_0001};
     fail_start.push_back(0);
-    $display("orewa_port unit bench, NUM_CONTEXTS = %0d", CONTEXTS);
+    $display("orewa_port unit bench, NUM_CONTEXTS = %0d, test %s", CONTEXTS, selected);
+    start_test("bring-up");
 
     // Core and rx resets together
     #(40000);
@@ -545,51 +663,140 @@ module orewa_port_unit_tb;
     cfg_read_check(3, mask_one[31:0], "MASK_ACTIVE[0]");
     cfg_read_check(5, {16'd0, mask_one[79:64]}, "MASK_ACTIVE[2]");
 
-    // Short signal fail
-    fail_words_left = 5;
-    run_slot_cycles(6);
-    $display("rx_fail to ing_port_fail: %0d div2 cycles", port_fail_latency);
-    check(port_fail_latency >= 1 && port_fail_latency <= 4, "ing_port_fail within 4 div2 cycles of rx_fail");
+    // Two-word visits in steady traffic, with the divided clocks a delta
+    // behind clk_sys as at the top
+    if (selected_test("traffic")) begin
+      start_test("traffic");
+      two_word_before = two_word_visits;
+      run_slot_cycles(8);
+      check_slots_kept_up(3);
+      check(two_word_visits - two_word_before > 100, $sformatf("%0d two-word visits checked", two_word_visits - two_word_before));
+      $display("two-word visits checked: %0d", two_word_visits - two_word_before);
 
-    // rx_rst_n alone in mid-traffic
-    #(377.0);
-    rx_reset_pulse(9100.0);
-    run_slot_cycles(8);
+      // Short signal fail
+      fail_words_left = 5;
+      run_slot_cycles(6);
+      $display("rx_fail to ing_port_fail: %0d div2 cycles", port_fail_latency);
+      check(port_fail_latency >= 1 && port_fail_latency <= 4, "ing_port_fail within 4 div2 cycles of rx_fail");
 
-    // -100 ppm, a sequence error, a second commit, another rx_rst_n
-    rx_half = RX_NOMINAL * (1.0 + 100.0e-6) / 2.0;
-    run_slot_cycles(10);
-    @(posedge rx_clk);
-    skip_slot_request = 1'b1;
-    run_slot_cycles(8);
-    set_mask(mask_two);
-    commit_mask();
-    run_slot_cycles(4);
-    #(611.0);
-    rx_reset_pulse(25300.0);
-    run_slot_cycles(12);
+      // rx_rst_n alone in mid-traffic
+      #(377.0);
+      rx_reset_pulse(9100.0);
+      run_slot_cycles(8);
 
-    // Registers
-    cfg_read_check(0, mask_two[31:0], "MASK_SHADOW[0]");
-    cfg_read_check(4, mask_two[63:32], "MASK_ACTIVE[1]");
-    cfg_read_check(5, {16'd0, mask_two[79:64]}, "MASK_ACTIVE[2]");
-    cfg_read_check(6, 32'h2, "PORT_STATUS");
-    cfg_read_check(7, 32'd0, "DROPPED");
-    cfg_read_check(8, 32'd1, "SEQ_ERRORS");
-    cfg_read_check(9, 32'(generation + 1), "REALIGNS");
-    cfg_read_check(12, 32'd0, "register 12");
+      // -100 ppm, a sequence error, a second commit, another rx_rst_n
+      rx_half = RX_NOMINAL * (1.0 + 100.0e-6) / 2.0;
+      run_slot_cycles(10);
+      @(posedge rx_clk);
+      skip_slot_request = 1'b1;
+      run_slot_cycles(8);
+      set_mask(mask_two);
+      commit_mask();
+      run_slot_cycles(4);
+      #(611.0);
+      rx_reset_pulse(25300.0);
+      run_slot_cycles(12);
 
-    // Every slot kept up with its framer
-    for (int n = 0; n < NUM_SLOTS; n++) begin
-      check(slot_seen[n] && last_generation[n] == generation && last_seq[n] >= slot_seq[n] - 3, $sformatf("slot %0d delivered up to %0d of %0d", n, last_seq[n], slot_seq[n]));
+      // Registers
+      cfg_read_check(0, mask_two[31:0], "MASK_SHADOW[0]");
+      cfg_read_check(4, mask_two[63:32], "MASK_ACTIVE[1]");
+      cfg_read_check(5, {16'd0, mask_two[79:64]}, "MASK_ACTIVE[2]");
+      cfg_read_check(6, 32'h2, "PORT_STATUS");
+      cfg_read_check(7, 32'(first_words_skipped), "DROPPED");
+      $display("first words lapped at an alignment: %0d", first_words_skipped);
+      cfg_read_check(8, 32'd1, "SEQ_ERRORS");
+      cfg_read_check(9, 32'(generation + 1), "REALIGNS");
+      cfg_read_check(12, 32'd0, "register 12");
+      check_slots_kept_up(3);
+      check(tx_checked > 1000, $sformatf("%0d tx pairs checked", tx_checked));
+      check(fail_marked > 0, "some words carried the source-failed bit");
     end
-    check(tx_checked > 1000, $sformatf("%0d tx pairs checked", tx_checked));
-    check(fail_marked > 0, "some words carried the source-failed bit");
 
+    // Divider holds of 1, 2 and 3 clk_sys cycles in mid-traffic, at +100 ppm
+    // and at slot positions that move from one hold to the next
+    if (selected_test("hold")) begin
+      start_test("hold");
+      rx_half = RX_NOMINAL * (1.0 - 100.0e-6) / 2.0;
+      run_slot_cycles(3);
+      read_value(7, dropped_before);
+      two_word_before = two_word_visits;
+      for (int i = 0; i < 18; i++) begin
+        divider_hold(1 + i % 3);
+        repeat (NUM_SLOTS + 7 + 13 * i) @(posedge clk_div2);
+      end
+      run_slot_cycles(3);
+      read_value(7, dropped_after);
+      check(dropped_after == dropped_before, $sformatf("DROPPED moved from %0d to %0d over the holds", dropped_before, dropped_after));
+      $display("div2 cycles of 2 to 6 clk_sys cycles: %0d %0d %0d %0d %0d", div2_periods[2], div2_periods[3], div2_periods[4], div2_periods[5], div2_periods[6]);
+      check(div2_periods[3] == 6 && div2_periods[4] == 6 && div2_periods[5] == 6 && div2_periods[6] == 0, $sformatf("div2 cycles of 3, 4 and 5 clk_sys cycles: %0d %0d %0d", div2_periods[3], div2_periods[4], div2_periods[5]));
+      check(two_word_visits - two_word_before > 100, $sformatf("%0d two-word visits around the holds", two_word_visits - two_word_before));
+      check_slots_kept_up(3);
+      $display("holds: %0d two-word visits checked, DROPPED %0d", two_word_visits - two_word_before, dropped_after);
+    end
+
+    // ctl_slot jumps: revisits within the pipeline depth, a long and a short
+    // slot cycle. Words may be lost, never repeated, reordered or misplaced.
+    if (selected_test("jump")) begin
+      start_test("jump");
+      allow_loss = 1'b1;
+      run_slot_cycles(2);
+      for (int back = 1; back <= 4; back++) begin
+        repeat (17 + 11 * back) @(posedge clk_div2);
+        slot_jump((request_slot + NUM_SLOTS - back) % NUM_SLOTS);
+        run_slot_cycles(1);
+      end
+      repeat (21) @(posedge clk_div2);
+      slot_jump((request_slot + NUM_SLOTS - 40) % NUM_SLOTS);
+      run_slot_cycles(2);
+      repeat (45) @(posedge clk_div2);
+      slot_jump(0);
+      run_slot_cycles(2);
+      repeat (9) @(posedge clk_div2);
+      slot_jump((request_slot + 30) % NUM_SLOTS);
+      run_slot_cycles(2);
+      repeat (5) @(posedge clk_div2);
+      slot_jump((request_slot + NUM_SLOTS - 2) % NUM_SLOTS);
+      repeat (2) @(posedge clk_div2);
+      slot_jump((request_slot + NUM_SLOTS - 3) % NUM_SLOTS);
+      run_slot_cycles(3);
+      allow_loss = 1'b0;
+      run_slot_cycles(3);
+      check_slots_kept_up(3);
+    end
+
+    // Requests for slots 80 to 127 read nothing and leave every context alone
+    if (selected_test("range")) begin
+      start_test("range");
+      allow_loss = 1'b1;
+      run_slot_cycles(1);
+      for (int i = 0; i < 6; i++) begin
+        repeat (23 + 7 * i) @(posedge clk_div2);
+        forced_slots.push_back(NUM_SLOTS + 9 * i);
+        forced_slots.push_back(127 - i);
+        forced_slots.push_back(NUM_SLOTS + i);
+        run_slot_cycles(1);
+      end
+      run_slot_cycles(2);
+      allow_loss = 1'b0;
+      run_slot_cycles(2);
+      check(empty_range_visits >= 18, $sformatf("%0d out-of-range requests checked", empty_range_visits));
+      check(lookups_checked >= 18, $sformatf("%0d out-of-range lookups checked", lookups_checked));
+      check_slots_kept_up(3);
+    end
+
+    start_test("end");
     $display("words delivered %0d, marked failed %0d, tx pairs checked %0d, generations %0d", words_delivered, fail_marked, tx_checked, generation + 1);
+    foreach (test_order[i]) begin
+      if (test_order[i] == "end") begin
+        continue;
+      end
+      $display("TEST %-9s %s: %0d checks, %0d failed", test_order[i], test_failures[test_order[i]] == 0 ? "PASS" : "FAIL", test_checks[test_order[i]], test_failures[test_order[i]]);
+    end
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $error("orewa_port unit bench failed");
+    end else begin
+      $display("UNIT PASS");
     end
     $finish;
   end
