@@ -45,9 +45,6 @@ set_output_delay {*}$tx_side -max $budget(tx) $tx_ports
 set_output_delay {*}$tx_side -min 0 $tx_ports
 
 # North edge, on the clock of the register behind each port
-set sys_side [at_mean_arrival clk_sys]
-set_input_delay {*}$sys_side -max $budget(sys_north) [get_ports ctl_phase]
-set_input_delay {*}$sys_side -min 0 [get_ports ctl_phase]
 
 set div2_inputs [get_ports {ctl_slot[*] ctl_commit egr_data[*] egr_valid[*] egr_fail egr_written egr_slot[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set div2_outputs [get_ports {ing_data[*] ing_valid[*] ing_fail ing_port_fail cfg_ack cfg_rdata[*]}]

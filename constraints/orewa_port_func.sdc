@@ -20,7 +20,7 @@ foreach clock [array names setup_uncertainty] {
 # The north ports keep half of their clock's period inside the partition and
 # leave the other half to the top. The rx and tx budgets are the chip's pins.
 set rx_clock rx_clk
-array set budget {rx 540 tx 1600 sys_north 444.5 div2_north 888.9 scan 444.5}
+array set budget {rx 540 tx 1600 div2_north 888.9 scan 444.5}
 source [file join [file dirname [info script]] orewa_port_common.sdc]
 
 # Crossings from rx_clk

@@ -17,5 +17,5 @@ foreach clock [array names setup_uncertainty] {
 
 # Port budgets: half of the period at every port, the rx ports on clk_sys
 set rx_clock clk_sys
-array set budget {rx 2500 tx 2500 sys_north 2500 div2_north 2500 scan 2500}
+array set budget {rx 2500 tx 2500 div2_north 2500 scan 2500}
 source [file join [file dirname [info script]] orewa_port_common.sdc]

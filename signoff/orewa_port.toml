@@ -58,11 +58,6 @@ modes = ["func"]
 output_ns = [0.0, 1.6]
 
 [[timing.port]]
-name = ["ctl_phase"]
-modes = ["func"]
-input_ns = [0.0, 0.4445]
-
-[[timing.port]]
 name = ["ctl_slot", "ctl_commit", "egr_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
 modes = ["func"]
 input_ns = [0.0, 0.8889]
@@ -79,7 +74,7 @@ input_ns = [0.0, 0.4445]
 output_ns = [0.0, 0.4445]
 
 [[timing.port]]
-name = ["rx_data", "rx_slot", "rx_frame", "rx_fail", "tx_data", "tx_pair", "tx_valid", "ctl_phase", "ctl_slot", "ctl_commit", "egr_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "ing_*", "cfg_ack", "cfg_rdata", "scan_in", "scan_out"]
+name = ["rx_data", "rx_slot", "rx_frame", "rx_fail", "tx_data", "tx_pair", "tx_valid", "ctl_slot", "ctl_commit", "egr_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "ing_*", "cfg_ack", "cfg_rdata", "scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]

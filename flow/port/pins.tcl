@@ -91,7 +91,7 @@ pin_row $tx_names {M3 M5} $tx_start $tx_slot $south_y
 # ingress TSI, the common controls, clocks and scan in the middle, and the
 # egress word from the egress TSI.
 set north_names [concat \
-  [bits ctl_phase] [bits {ctl_slot[*]}] \
+  [bits {ctl_slot[*]}] \
   [bits {ing_data[*]}] [bits {ing_valid[*]}] [bits ing_fail] [bits ing_port_fail] \
   [bits ctl_rst_n] [bits clk_sys] [bits clk_div2] [bits clk_div4] [bits ctl_commit] \
   [bits test_mode] [bits scan_en] [bits {scan_in[*]}] [bits {scan_out[*]}] \

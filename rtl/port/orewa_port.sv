@@ -9,7 +9,6 @@ module orewa_port
   input  logic                     clk_div2,
   input  logic                     clk_div4,
   input  logic                     ctl_rst_n,
-  input  logic                     ctl_phase,
   input  logic [SLOT_BITS-1:0]     ctl_slot,
   input  logic                     ctl_commit,
 
@@ -173,9 +172,8 @@ module orewa_port
     .rdata(ring_rdata[127:64])
   );
 
-  // Alignment read side. ctl_phase is not read: the read side needs the phase
-  // of the clk_sys cycle it is in, also during a divider hold, and takes it
-  // from a div2 toggle of its own.
+  // Alignment read side. It takes the phase of each clk_sys cycle from a div2
+  // toggle of its own, which also marks the extra cycles of a divider hold.
   orewa_align #(
     .NUM_CONTEXTS(NUM_CONTEXTS)
   ) u_align (

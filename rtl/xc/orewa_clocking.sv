@@ -18,8 +18,7 @@ module orewa_clocking (
   output logic       rst_div4_n,
   output logic       rst_axi_n,
   output logic [1:0] sys_count,
-  output logic       div2_phase,
-  output logic [3:0] ctl_phase
+  output logic       div2_phase
 );
 
   logic div2_flop;
@@ -71,9 +70,6 @@ module orewa_clocking (
   // Phase registers
   always_ff @(posedge clk_sys) begin
     sys_count <= count_next;
-    for (int p = 0; p < 4; p++) begin
-      ctl_phase[p] <= count_next[0];
-    end
   end
 
   always_ff @(posedge clk_div2) begin

@@ -71,7 +71,6 @@ module orewa_xc (
   logic rst_axi_n;
   logic [1:0] sys_count;
   logic div2_phase;
-  logic [3:0] ctl_phase;
 
   logic reg_valid;
   logic reg_write;
@@ -122,8 +121,7 @@ module orewa_xc (
     .rst_div4_n(rst_div4_n),
     .rst_axi_n(rst_axi_n),
     .sys_count(sys_count),
-    .div2_phase(div2_phase),
-    .ctl_phase(ctl_phase)
+    .div2_phase(div2_phase)
   );
 
   // Control port
@@ -213,7 +211,6 @@ module orewa_xc (
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .ctl_rst_n(sys_rst_n),
-    .ctl_phase(ctl_phase[0]),
     .ctl_slot(ctl_slot[0]),
     .ctl_commit(ctl_commit[0]),
     .ing_data(ing_data[0]),
@@ -251,7 +248,6 @@ module orewa_xc (
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .ctl_rst_n(sys_rst_n),
-    .ctl_phase(ctl_phase[1]),
     .ctl_slot(ctl_slot[1]),
     .ctl_commit(ctl_commit[1]),
     .ing_data(ing_data[1]),
@@ -289,7 +285,6 @@ module orewa_xc (
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .ctl_rst_n(sys_rst_n),
-    .ctl_phase(ctl_phase[2]),
     .ctl_slot(ctl_slot[2]),
     .ctl_commit(ctl_commit[2]),
     .ing_data(ing_data[2]),
@@ -327,7 +322,6 @@ module orewa_xc (
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .ctl_rst_n(sys_rst_n),
-    .ctl_phase(ctl_phase[3]),
     .ctl_slot(ctl_slot[3]),
     .ctl_commit(ctl_commit[3]),
     .ing_data(ing_data[3]),

@@ -45,7 +45,6 @@ module orewa_control_unit_tb;
   logic rst_axi_n;
   logic [1:0] sys_count;
   logic div2_phase;
-  logic [3:0] ctl_phase;
   logic reg_valid;
   logic reg_write;
   logic [13:0] reg_addr;
@@ -82,8 +81,7 @@ module orewa_control_unit_tb;
     .rst_div4_n(rst_div4_n),
     .rst_axi_n(rst_axi_n),
     .sys_count(sys_count),
-    .div2_phase(div2_phase),
-    .ctl_phase(ctl_phase)
+    .div2_phase(div2_phase)
   );
 
   orewa_axi_slave u_axi_slave (
@@ -298,7 +296,6 @@ module orewa_control_unit_tb;
       end
       expected_count = (cycles_since_div4 > 3) ? 3 : cycles_since_div4;
       check(sys_count == expected_count, $sformatf("sys_count %0d, expected %0d", sys_count, expected_count));
-      check(ctl_phase == {4{expected_count[0] == 1'b1}}, "ctl_phase off the div2 phase");
       check(div2_phase == (cycles_since_div4 >= 2), "div2_phase off the div4 phase");
       check(clk_div2 == (cycles_since_div4 == 0 || cycles_since_div4 == 2), "div2 level");
       check(clk_div4 == (cycles_since_div4 < 2), "div4 level");

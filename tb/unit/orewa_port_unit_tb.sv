@@ -20,7 +20,6 @@ module orewa_port_unit_tb;
   logic div4_flop = 1'b0;
   logic [1:0] divider_count = 2'd0;
   int   hold_cycles = 0;
-  logic ctl_phase = 1'b0;
   logic rx_clk = 1'b0;
   real  rx_half = RX_NOMINAL * (1.0 - 100.0e-6) / 2.0;
 
@@ -60,7 +59,6 @@ module orewa_port_unit_tb;
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .ctl_rst_n(ctl_rst_n),
-    .ctl_phase(ctl_phase),
     .ctl_slot(ctl_slot),
     .ctl_commit(ctl_commit),
     .ing_data(ing_data),
@@ -130,7 +128,7 @@ module orewa_port_unit_tb;
   // Dividers as the top builds them: flops on clk_sys decoding the next
   // count, so that in zero-delay simulation div2 and div4 rise a delta after
   // the clk_sys registers have updated. A hold keeps count 3, with both
-  // divided clocks low and ctl_phase at 1, for hold_cycles extra cycles.
+  // divided clocks low, for hold_cycles extra cycles.
   always #(SYS_HALF) clk_sys = ~clk_sys;
 
   always @(posedge clk_sys) begin
@@ -144,7 +142,6 @@ module orewa_port_unit_tb;
     divider_count <= count_next;
     div2_flop <= ~count_next[0];
     div4_flop <= ~count_next[1];
-    ctl_phase <= count_next[0];
   end
 
   assign clk_div2 = div2_flop;
