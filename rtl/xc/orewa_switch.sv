@@ -40,6 +40,7 @@ module orewa_switch
   logic [SLOT_BITS:0] tap_map;
   logic [SLOT_BITS-1:0] tap_ingress;
   logic [SLOT_BITS:0] tap_write;
+  logic [SLOT_BITS:0] tap_lookup;
   logic [SLOT_BITS:0] tap_egress;
 
   orewa_timebase u_timebase (
@@ -54,6 +55,7 @@ module orewa_switch
     .tap_map(tap_map),
     .tap_ingress(tap_ingress),
     .tap_write(tap_write),
+    .tap_lookup(tap_lookup),
     .tap_egress(tap_egress)
   );
 
@@ -255,7 +257,7 @@ module orewa_switch
       .write_word(cross_word[q]),
       .write_lanes(cross_lanes[q]),
       .write_fail(cross_fail[q]),
-      .read_tap(tap_egress),
+      .read_tap(tap_lookup),
       .read_word(egress_word[q]),
       .read_lanes(egress_lanes[q]),
       .read_fail(egress_fail[q]),

@@ -19,6 +19,7 @@ module orewa_timebase
   output logic [SLOT_BITS:0]        tap_map,
   output logic [SLOT_BITS-1:0]      tap_ingress,
   output logic [SLOT_BITS:0]        tap_write,
+  output logic [SLOT_BITS:0]        tap_lookup,
   output logic [SLOT_BITS:0]        tap_egress
 );
 
@@ -132,6 +133,7 @@ module orewa_timebase
   assign tap_map = stage[ING_STAGE-2];
   assign tap_ingress = stage[ING_STAGE-1][SLOT_BITS-1:0];
   assign tap_write = stage[ING_STAGE+1];
+  assign tap_lookup = stage[ING_STAGE+2];
   assign tap_egress = stage[ING_STAGE+3];
 
   // Even slots must reach the egress in div2 cycles with div2_phase = 0

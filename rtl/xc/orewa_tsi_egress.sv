@@ -6,6 +6,11 @@
 // which the first write of a sweep clears for the whole page. Each page also
 // remembers whether its sweep began under a new map, and hands that on with
 // slot 0 when the page is read, which becomes ctl_commit.
+//
+// The flag array is written one div2 cycle before the macro, straight from the
+// crossbar, and looked up one cycle before the macro read, so that its read
+// has a pipeline stage of its own. Writes and reads keep the same order as
+// those of the macro.
 module orewa_tsi_egress
   import orewa_pkg::*;
 (
@@ -40,6 +45,7 @@ module orewa_tsi_egress
   logic                 row_first_q [2];
   logic                 row_commit_q [2];
   logic [SLOT_BITS-1:0] row_field_q [2];
+  logic                 row_live_q;
 
   always_ff @(posedge clk_div2) begin
     if (!rst_q) begin
@@ -49,6 +55,7 @@ module orewa_tsi_egress
         row_commit_q[i] <= 1'b0;
         row_field_q[i] <= SLOT_BITS'(MAP_NO_WRITE);
       end
+      row_live_q <= 1'b0;
     end else begin
       row_page_q[0] <= map_page;
       row_first_q[0] <= map_first;
@@ -58,66 +65,37 @@ module orewa_tsi_egress
       row_first_q[1] <= row_first_q[0];
       row_commit_q[1] <= row_commit_q[0];
       row_field_q[1] <= row_field_q[0];
+      row_live_q <= row_field_q[0] < SLOT_BITS'(NUM_SLOTS);
     end
   end
 
-  // Write request, map order
-  logic                 write_live_q;
-  logic                 write_first_q;
-  logic                 write_commit_q;
-  logic                 write_page_q;
-  logic [SLOT_BITS-1:0] write_slot_q;
-  logic [WORD_BITS-1:0] write_word_q;
-  logic [LANES-1:0]     write_lanes_q;
-  logic                 write_fail_q;
+  // Flag lookup address, slot order
+  logic                 lookup_page_q;
+  logic [SLOT_BITS-1:0] lookup_slot_q;
 
   always_ff @(posedge clk_div2) begin
     if (!rst_q) begin
-      write_live_q <= 1'b0;
-      write_first_q <= 1'b0;
-      write_commit_q <= 1'b0;
-      write_page_q <= 1'b0;
-      write_slot_q <= '0;
+      lookup_page_q <= 1'b0;
+      lookup_slot_q <= '0;
     end else begin
-      write_live_q <= row_field_q[1] < SLOT_BITS'(NUM_SLOTS);
-      write_first_q <= row_first_q[1];
-      write_commit_q <= row_commit_q[1];
-      write_page_q <= row_page_q[1];
-      write_slot_q <= row_field_q[1];
+      lookup_page_q <= read_tap[SLOT_BITS];
+      lookup_slot_q <= read_tap[SLOT_BITS-1:0];
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    write_word_q <= write_word;
-    write_lanes_q <= write_lanes;
-    write_fail_q <= write_fail;
-  end
-
-  // Read request, slot order
-  logic                 read_page_q;
-  logic [SLOT_BITS-1:0] read_slot_q;
-
-  always_ff @(posedge clk_div2) begin
-    if (!rst_q) begin
-      read_page_q <= 1'b0;
-      read_slot_q <= '0;
-    end else begin
-      read_page_q <= read_tap[SLOT_BITS];
-      read_slot_q <= read_tap[SLOT_BITS-1:0];
-    end
-  end
-
-  // Macro
+  // Macro, with its own request registers
   logic [WORD_BITS-1:0] macro_word;
 
   orewa_tsi_ram u_ram (
     .clk_sys(clk_sys),
+    .clk_div2(clk_div2),
+    .rst_n(rst_q),
     .sys_phase(sys_phase),
-    .read_addr({read_page_q, read_slot_q}),
-    .read_enable(rst_q),
-    .write_addr({write_page_q, write_slot_q}),
-    .write_enable(write_live_q),
-    .write_data(write_word_q),
+    .read_addr({lookup_page_q, lookup_slot_q}),
+    .read_enable(1'b1),
+    .write_addr({row_page_q[1], row_field_q[1]}),
+    .write_enable(row_live_q),
+    .write_data(write_word),
     .read_data(macro_word)
   );
 
@@ -126,17 +104,17 @@ module orewa_tsi_egress
   logic           written [2][NUM_SLOTS];
 
   always_ff @(posedge clk_div2) begin
-    if (write_live_q) begin
-      flags[write_page_q][write_slot_q] <= {write_lanes_q, write_fail_q};
+    if (row_live_q) begin
+      flags[row_page_q[1]][row_field_q[1]] <= {write_lanes, write_fail};
     end
   end
 
   always_ff @(posedge clk_div2) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (write_live_q && write_slot_q == SLOT_BITS'(s)) begin
-        written[write_page_q][s] <= 1'b1;
-      end else if (write_first_q) begin
-        written[write_page_q][s] <= 1'b0;
+      if (row_live_q && row_field_q[1] == SLOT_BITS'(s)) begin
+        written[row_page_q[1]][s] <= 1'b1;
+      end else if (row_first_q[1]) begin
+        written[row_page_q[1]][s] <= 1'b0;
       end
     end
   end
@@ -149,23 +127,43 @@ module orewa_tsi_egress
     if (!rst_q) begin
       page_valid <= '0;
       page_commit <= '0;
-    end else if (write_first_q) begin
-      page_valid[write_page_q] <= 1'b1;
-      page_commit[write_page_q] <= write_commit_q;
+    end else if (row_first_q[1]) begin
+      page_valid[row_page_q[1]] <= 1'b1;
+      page_commit[row_page_q[1]] <= row_commit_q[1];
     end
+  end
+
+  // Lookup stage, both pages at once so that the page bit only picks
+  // between two registers in the next stage
+  logic [1:0]           found_written_q;
+  logic [LANES:0]       found_flags_q [2];
+  logic [1:0]           found_valid_q;
+  logic [1:0]           found_commit_q;
+  logic                 found_page_q;
+  logic                 found_first_q;
+  logic [SLOT_BITS-1:0] found_slot_q;
+
+  always_ff @(posedge clk_div2) begin
+    for (int g = 0; g < 2; g++) begin
+      found_written_q[g] <= written[g][lookup_slot_q];
+      found_flags_q[g] <= flags[g][lookup_slot_q];
+    end
+    found_valid_q <= page_valid;
+    found_commit_q <= page_commit;
+    found_page_q <= lookup_page_q;
+    found_first_q <= lookup_slot_q == '0;
+    found_slot_q <= lookup_slot_q;
   end
 
   // Read data with its flags; an unwritten row carries no lane or fail bit
   logic                 row_written;
-  logic [LANES:0]       row_flags;
   logic [WORD_BITS-1:0] read_word_q;
   logic [LANES:0]       read_flags_q;
   logic                 read_written_q;
   logic [SLOT_BITS-1:0] read_slot_d;
   logic                 read_commit_q;
 
-  assign row_written = written[read_page_q][read_slot_q] & page_valid[read_page_q];
-  assign row_flags = flags[read_page_q][read_slot_q];
+  assign row_written = found_written_q[found_page_q] & found_valid_q[found_page_q];
 
   always_ff @(posedge clk_div2) begin
     read_word_q <= macro_word;
@@ -178,10 +176,10 @@ module orewa_tsi_egress
       read_slot_d <= '0;
       read_commit_q <= 1'b0;
     end else begin
-      read_flags_q <= row_written ? row_flags : '0;
+      read_flags_q <= row_written ? found_flags_q[found_page_q] : '0;
       read_written_q <= row_written;
-      read_slot_d <= read_slot_q;
-      read_commit_q <= read_slot_q == '0 && page_valid[read_page_q] && page_commit[read_page_q];
+      read_slot_d <= found_slot_q;
+      read_commit_q <= found_first_q & found_valid_q[found_page_q] & found_commit_q[found_page_q];
     end
   end
 

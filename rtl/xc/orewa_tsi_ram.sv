@@ -1,11 +1,15 @@
-// TSI macro with its clk_sys address phase
+// TSI macro with its request registers and clk_sys address phase
 //
-// The macro reads at the clk_sys edge in the middle of a div2 cycle and
-// writes at the div2 edge. A phase flop on clk_sys beside the macro picks the
-// read request in the first half of each div2 cycle and the write request in
-// the second, so every request comes straight from a div2 register.
+// The TSI hands over the request for the next div2 cycle, and the div2
+// registers here, beside the macro, drive nothing but its pins, so each pin
+// net is short and unbuffered. The macro reads at the clk_sys edge in the
+// middle of a div2 cycle and writes at the div2 edge. A phase flop on clk_sys
+// picks the read request in the first half of each div2 cycle and the write
+// request in the second.
 module orewa_tsi_ram (
   input  logic         clk_sys,
+  input  logic         clk_div2,
+  input  logic         rst_n,
   input  logic         sys_phase,
   input  logic [7:0]   read_addr,
   input  logic         read_enable,
@@ -15,6 +19,30 @@ module orewa_tsi_ram (
   output logic [255:0] read_data
 );
 
+  // Pin registers
+  logic         read_enable_q;
+  logic         write_enable_q;
+  logic [7:0]   read_addr_q;
+  logic [7:0]   write_addr_q;
+  logic [255:0] write_data_q;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= read_enable;
+      write_enable_q <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    read_addr_q <= read_addr;
+    write_addr_q <= write_addr;
+    write_data_q <= write_data;
+  end
+
+  // Address phase
   logic       read_phase;
   logic [7:0] macro_addr;
   logic       macro_enable;
@@ -25,16 +53,16 @@ module orewa_tsi_ram (
     read_phase <= sys_phase;
   end
 
-  assign macro_addr = read_phase ? read_addr : write_addr;
-  assign macro_enable = read_phase ? read_enable : write_enable;
-  assign macro_write = ~read_phase & write_enable;
+  assign macro_addr = read_phase ? read_addr_q : write_addr_q;
+  assign macro_enable = read_phase ? read_enable_q : write_enable_q;
+  assign macro_write = ~read_phase & write_enable_q;
 
   fakeram7_256x256 u_macro (
     .clk(clk_sys),
     .ce_in(macro_enable),
     .we_in(macro_write),
     .addr_in(macro_addr),
-    .wd_in(write_data),
+    .wd_in(write_data_q),
     .rd_out(read_data)
   );
 

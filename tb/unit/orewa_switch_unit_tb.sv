@@ -4,8 +4,14 @@
 // name their port, slot and slot cycle. A monitor keeps its own copy of the
 // shadow map, the OVERRIDE table and the commit timing rule, builds every
 // egress slot cycle from the recorded ingress words and checks egr_* word for
-// word, together with ctl_commit and mask_lock. Delays are in ns, so run it
-// with a 1ns/1ps time scale.
+// word, together with ctl_commit and mask_lock. Slot cycles that a moved
+// mframe_pulse cuts short cannot be built that way, so a second monitor
+// checks every delivered word by the label it carries: a word the partitions
+// sent, from a later slot cycle than the last one of that source in that
+// egress slot, and during the moves from a source that the map connects
+// there. div2 is a flop on clk_sys, as in the top, so it rises a delta after
+// the clk_sys registers. Delays are in ns, so run it with a 1ns/1ps time
+// scale.
 module orewa_switch_unit_tb;
 
   import orewa_pkg::*;
@@ -22,7 +28,9 @@ module orewa_switch_unit_tb;
   localparam logic [13:0] ADDR_COMMIT_COUNT = 14'h005;
   localparam logic [13:0] ADDR_PROTECT_STATUS = 14'h008;
 
-  // Clocks: div2 rises with every other clk_sys edge, div4 with every fourth
+  // Clocks: div2 rises with every other clk_sys edge, div4 with every fourth.
+  // div2 is updated like a register on clk_sys, so div2 logic sees what the
+  // clk_sys registers took at the same edge, as it does in the top.
   logic clk_sys = 1'b0;
   logic clk_div2 = 1'b0;
   logic [1:0] sys_count = 2'd0;
@@ -36,17 +44,17 @@ module orewa_switch_unit_tb;
       sys_edge = sys_edge + 1;
       if (sys_edge % 2 == 0) begin
         cyc = cyc + 1;
-        clk_sys = 1'b1;
-        clk_div2 = 1'b1;
-        div2_phase <= 1'((sys_edge / 2) % 2);
-      end else begin
-        clk_sys = 1'b1;
-        clk_div2 = 1'b0;
       end
+      clk_sys = 1'b1;
+      clk_div2 <= (sys_edge % 2 == 0);
       sys_count <= 2'(sys_edge % 4);
       #0.5;
       clk_sys = 1'b0;
     end
+  end
+
+  always @(posedge clk_div2) begin
+    div2_phase <= ~div2_phase;
   end
 
   // DUT
@@ -182,11 +190,21 @@ module orewa_switch_unit_tb;
   bit           exp_commit = 0;
   int           egress_cycles_checked = 0;
   int           written_words_checked = 0;
+  int           unreleased = 0;
+  int           unmodelled_commits = 0;
+
+  // Label monitor: last slot cycle seen per egress slot and source
+  int           last_stamp [int];
+  bit           route_check = 0;
+  logic [63:0]  previous_model [80];
+  int           labelled_words = 0;
+  int           route_checked = 0;
 
   initial begin
     for (int t = 0; t < 80; t++) begin
       shadow_model[t] = NO_CONNECTION;
       active_model[t] = NO_CONNECTION;
+      previous_model[t] = NO_CONNECTION;
       override_model[t] = '0;
     end
     for (int h = 0; h < HISTORY; h++) begin
@@ -277,6 +295,95 @@ module orewa_switch_unit_tb;
     end
   endtask
 
+  // Does some row of this map send I_port slot to E_q slot s?
+  function automatic bit routes(input logic [63:0] rows [80], input int q, input int s, input int port, input int slot);
+    for (int t = 0; t < 80; t++) begin
+      if (int'(rows[t][36 + 7*q +: 7]) == s && int'(rows[t][28 + 2*q +: 2]) == port && int'(rows[t][7*port +: 7]) == slot) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Label monitor for one egr_* cycle
+  task automatic check_labels();
+    for (int q = 0; q < 4; q++) begin
+      if (egr_written[q] === 1'b1 && egr_valid[q] !== 2'b00) begin
+        logic [31:0] label;
+        int port;
+        int slot;
+        int stamp;
+        int key;
+        label = egr_data[q][31:0];
+        port = int'(label[27:26]);
+        slot = int'(label[25:19]);
+        stamp = int'(label[15:0]);
+        labelled_words++;
+        checks++;
+        if (slot >= 80 || egr_data[q] !== make_word(port, slot, stamp) || egr_valid[q] !== make_lanes(port, slot, stamp)) begin
+          fail_check($sformatf("port %0d slot %0d carries a word no partition sent (%h, lanes %b)", q, egr_slot[q], label, egr_valid[q]));
+          continue;
+        end
+        key = ((q * 80 + int'(egr_slot[q])) * 4 + port) * 80 + slot;
+        checks++;
+        if (last_stamp.exists(key) && stamp <= last_stamp[key]) begin
+          fail_check($sformatf("port %0d slot %0d: I_%0d slot %0d of slot cycle %0d after slot cycle %0d (repeated or out of order)",
+                               q, egr_slot[q], port, slot, stamp, last_stamp[key]));
+        end
+        last_stamp[key] = stamp;
+        if (route_check) begin
+          route_checked++;
+          checks++;
+          if (!routes(active_model, q, int'(egr_slot[q]), port, slot) && !routes(previous_model, q, int'(egr_slot[q]), port, slot)) begin
+            fail_check($sformatf("port %0d slot %0d carries I_%0d slot %0d, which no row connects there", q, egr_slot[q], port, slot));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Zero-delay rule: a clk_sys signal that div2 registers read must not
+  // change at a div2 edge. Each is sampled before the clk_sys registers
+  // update and compared once div2 has risen.
+  int rule_checks = 0;
+
+  for (genvar p = 0; p < 4; p++) begin : g_rule
+    logic [255:0] ingress_before;
+    logic [255:0] egress_before;
+
+    always @(posedge clk_sys) begin
+      ingress_before = u_dut.g_ingress[p].u_tsi.macro_word;
+      egress_before = u_dut.g_egress[p].u_tsi.macro_word;
+    end
+
+    always @(posedge clk_div2) begin
+      if (rst_div2_n) begin
+        rule_checks++;
+        if (u_dut.g_ingress[p].u_tsi.macro_word !== ingress_before) begin
+          fail_check($sformatf("I_%0d read data changed at a div2 edge", p));
+        end
+        if (u_dut.g_egress[p].u_tsi.macro_word !== egress_before) begin
+          fail_check($sformatf("E_%0d read data changed at a div2 edge", p));
+        end
+      end
+    end
+  end
+
+  logic hold_before;
+
+  always @(posedge clk_sys) begin
+    hold_before = u_dut.u_timebase.mframe_hold;
+  end
+
+  always @(posedge clk_div2) begin
+    if (rst_div2_n) begin
+      rule_checks++;
+      if (u_dut.u_timebase.mframe_hold !== hold_before) begin
+        fail_check("held mframe_pulse changed at a div2 edge");
+      end
+    end
+  end
+
   // Partitions and monitor, one process so that the order is fixed
   always @(posedge clk_div2) begin
     int prev;
@@ -351,15 +458,24 @@ module orewa_switch_unit_tb;
           egress_cycles_checked++;
           if (exp_commit) begin
             release_pending = 1;
+            unreleased--;
           end
+        end else if (ctl_commit === 4'hF && unreleased > 0) begin
+          // A sweep that the monitor cannot build, after a moved
+          // mframe_pulse, may still carry the ctl_commit of a landed commit
+          exp_commit = 1;
+          release_pending = 1;
+          unreleased--;
+          unmodelled_commits++;
         end
       end
       for (int q = 0; q < 4; q++) begin
         checks++;
-        if (ctl_commit[q] !== (egress_known && exp_commit && egr_slot[q] == 0)) begin
+        if (ctl_commit[q] !== (exp_commit && egr_slot[q] == 0 && egr_slot[0] == 0)) begin
           fail_check($sformatf("ctl_commit[%0d] %b at egress slot %0d", q, ctl_commit[q], egr_slot[q]));
         end
       end
+      check_labels();
       if (!check_data) begin
         for (int q = 0; q < 4; q++) begin
           checks++;
@@ -401,8 +517,10 @@ module orewa_switch_unit_tb;
         failed_at[h] = pins_at[(cyc - FAIL_LEAD) % 4];
         if (commit_waiting && cyc >= commit_request_cycle + COMMIT_LEAD) begin
           for (int t = 0; t < 80; t++) begin
+            previous_model[t] = active_model[t];
             active_model[t] = snapshot[t];
           end
+          unreleased++;
           map_version++;
           commit_waiting = 0;
           commits_landed++;
@@ -573,6 +691,28 @@ module orewa_switch_unit_tb;
     repeat (count) @(posedge clk_div2);
   endtask
 
+  // Load the slot counter with 0 where it would have reached slot length, so
+  // that the slot cycle under way lasts length div2 cycles (even, 2 to 80).
+  // The pulse is sampled at divider count 2, which loads the counter two
+  // clk_sys edges later, at the div4 edge that starts slot length.
+  task automatic move_counter(input int length);
+    int last;
+    do begin
+      @(posedge clk_div2);
+    end while (ctl_slot[0] != 7'((length + 76) % 80));
+    @(posedge clk_sys);
+    mframe_pulse <= 1'b1;
+    @(posedge clk_sys);
+    mframe_pulse <= 1'b0;
+    repeat (3) @(posedge clk_div2);
+    last = int'(ctl_slot[0]);
+    @(posedge clk_div2);
+    checks++;
+    if (last != length - 1 || ctl_slot[0] != 7'd0) begin
+      fail_check($sformatf("mframe move to a slot cycle of %0d: ctl_slot %0d after %0d", length, ctl_slot[0], last));
+    end
+  endtask
+
   function automatic int next_boundary();
     int latest;
     latest = -1;
@@ -585,6 +725,7 @@ module orewa_switch_unit_tb;
   endfunction
 
   // Test sequence
+  int move_lengths [6] = '{2, 40, 80, 78, 10, 60};
   logic [63:0] value;
   int reset_release;
   int boundary;
@@ -839,6 +980,57 @@ module orewa_switch_unit_tb;
     wait_cycles(3 * 80);
     ing_port_fail <= 4'b0000;
     wait_cycles(3 * 80);
+
+    // R21: mframe_pulse moves the slot counter in mid-traffic. Rows that a
+    // short slot cycle did not write must not go out again, so every word
+    // keeps its order per source and egress slot, and lands only where a row
+    // connects it. Row 0 reads I_1 slot 79 into E_0 slot 0, the case of a
+    // stale row read into a slot that the short cycle did reach.
+    random_plan(31, 1'b1);
+    claim(0, 0, 1, 79, 0);
+    claim(1, 1, 2, 40, 1);
+    claim(2, 2, 3, 3, 78);
+    claim(79, 3, 0, 78, 2);
+    load_plan();
+    commit_now();
+    wait_idle();
+    wait_cycles(3 * 80);
+    route_check = 1;
+    foreach (move_lengths[i]) begin
+      move_counter(move_lengths[i]);
+      wait_cycles(4 * 80);
+    end
+
+    // A commit in flight when the boundary moves lands at the moved one
+    random_plan(37, 1'b1);
+    claim(0, 2, 1, 79, 5);
+    load_plan();
+    while (ctl_slot[0] != 7'd10) @(posedge clk_div2);
+    commit_now();
+    move_counter(40);
+    wait_idle();
+    wait_cycles(4 * 80);
+
+    // A commit followed at once by a slot cycle of 2: the copy still covers
+    // every row
+    random_plan(41, 1'b1);
+    load_plan();
+    while (ctl_slot[0] != 7'd50) @(posedge clk_div2);
+    commit_now();
+    move_counter(2);
+    wait_idle();
+    for (int t = 0; t < 80; t++) begin
+      map_read(t, value);
+      expect_equal($sformatf("shadow row %0d after a copy across a move", t), value, active_model[t]);
+    end
+    wait_cycles(4 * 80);
+    route_check = 0;
+    checks++;
+    if (unreleased != 0) begin
+      fail_check($sformatf("%0d landed commits never reached the partitions", unreleased));
+    end
+    $display("mframe moves: %0d words checked by label, %0d of them against the map, %0d ctl_commit in unmodelled sweeps",
+             labelled_words, route_checked, unmodelled_commits);
 
     bus(1'b0, ADDR_COMMIT_COUNT, '0);
     expect_equal("COMMIT_COUNT", 64'(bus_rdata), 64'(commits_landed));
