@@ -11,8 +11,12 @@ Conventions
 Port ``p`` is 0 to 3, and port 3 protects ports 0 to 2. A slot is 0 to 79.
 A slot word is 256 bits wide and holds two 128-bit lanes: lane 0 is bits
 [127:0] and lane 1 is bits [255:128]. Lane 0 always holds the older of two
-words. Every reset is active low. All widths are in bits and all register
-offsets are byte addresses.
+words, and a slot word with one valid lane has it in lane 0 (lane-valid bits
+01), so lane-valid bits 10 never occur. The payload of an invalid lane is
+undefined. Every reset is active low. All widths are in bits and all
+register offsets are byte addresses. A cycle number such as B + 6 counts
+``div2`` cycles from the edge named, and "cycle x" is the ``div2`` cycle that
+starts at edge x.
 
 Top-level ports
 ---------------
@@ -52,9 +56,9 @@ Top-level ports
      - scan shift when both are 1
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48 each
+     - 56 each
      - ``clk_sys`` in ``shift``
-     - bits 0 to 15 are the top's chains, bit 16 + 8p + c is chain c of
+     - bits 0 to 23 are the top's chains, bit 24 + 8p + c is chain c of
        partition p
    * - ``s_axi_aresetn``
      - in
@@ -133,6 +137,10 @@ Top-level ports
      - one per 128-bit lane of ``tx_data_<p>``, bit i for bits
        [128i+127:128i]
 
+In ``func`` each ``scan_out`` bit follows the last flop of its chain once the
+chains are stitched. That flop has no reset, so the bit carries no meaning
+outside ``shift``.
+
 The AXI4-Lite port runs on ``div2``, which the block divides from
 ``clk_sys``. The fabric samples and drives it on the chip's ``div2`` phase,
 which ``div_align_pulse`` sets. The egress ports run on ``div4`` in the same
@@ -164,12 +172,6 @@ edge, without the ``_<p>`` suffix (``rx_clk``, ``rx_rst_n``, ``rx_data``,
      - 1
      - async
      - the core reset, ``sys_rst_n`` as it reaches the partition
-   * - ``ctl_phase``
-     - in
-     - 1
-     - ``clk_sys``
-     - 0 in the ``clk_sys`` cycle that starts at a ``div2`` rising edge,
-       1 in the other
    * - ``ctl_slot``
      - in
      - 7
@@ -245,12 +247,27 @@ Partition timing contract
 - ``ctl_commit`` is high in the cycle in which ``egr_*`` holds slot 0 of the
   first slot cycle switched under the new map. The active service mask takes
   the shadow value from that word on.
+- ``orewa_port`` finds the ``div2`` phase of each ``clk_sys`` cycle from
+  its own clocks, so no phase signal crosses from the top.
+- ``egr_written`` = 0 marks an unwritten slot. ``egr_valid`` and
+  ``egr_fail`` are then 0 and ``egr_data`` is undefined.
+- ``cfg_valid`` sampled high gives ``cfg_ack`` 1 to 4 cycles later
+  (``orewa_port`` answers after exactly 2), and a write takes effect by the
+  edge that raises ``cfg_ack``. The top starts no new request before it has
+  seen ``cfg_ack``.
+- While ``ctl_rst_n`` is asserted the partition drives ``ing_valid`` = 0,
+  ``ing_fail`` = 1, ``ing_port_fail`` = 1, ``cfg_ack`` = 0, ``tx_valid`` = 0
+  and ``tx_pair`` = 0. After its release the partition serves a ``cfg_valid``
+  sampled on the fourth ``div2`` edge or later, and drops one sampled
+  earlier without ``cfg_ack``.
 
 Register map
 ------------
 
 Every register is 32 bits wide. A read of an unmapped address returns 0 with
-SLVERR, and a write there is dropped with SLVERR.
+SLVERR, and a write there is dropped with SLVERR. The unmapped addresses
+include ``MAP_LO[t]`` and ``MAP_HI[t]`` for t of 80 or more and
+``OVERRIDE[n]`` for n of 80 or more.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +353,21 @@ Partition registers
      - RO
      - re-alignments of the read side, bits [15:0], saturating
 
-Counters clear only on ``sys_rst_n``. Registers 10 to 15 read 0.
+Counters clear only on ``sys_rst_n``. Registers 10 to 15 read 0, and a write
+to registers 3 to 15 is acknowledged and has no effect. Bits [31:16] of
+``MASK_SHADOW[2]`` are ignored and read 0.
+
+``REALIGNS`` counts every alignment of the read side, the first one after
+``sys_rst_n`` included, and each ``rx_rst_n_<p>`` or loss of alignment adds
+one. ``SEQ_ERRORS`` is updated only at an alignment, with the errors that the
+write side counted since the one before. A slot 0 word without
+``rx_frame`` is not an error. A slot out of sequence, or ``rx_frame`` with a
+slot other than 0, is a loss of alignment, and a single skipped slot number
+counts exactly one error and one alignment. ``DROPPED`` counts every word
+that the writer lapped before it was read. The first word of each slot can be
+lapped before the slot's first visit after an alignment, so ``DROPPED`` can
+grow by at most 80 at each alignment, the first included, and never grows in
+steady traffic at up to 100 ppm.
 
 Routing map row
 ~~~~~~~~~~~~~~~
@@ -356,4 +387,374 @@ Routing map row
 The "no connection" row is 0xFFFF_FFF0_0FFF_FFFF. A row is written by
 writing ``MAP_LO`` and then ``MAP_HI``: a ``MAP_LO`` write only loads a
 staging register, and a ``MAP_HI[t]`` write writes the staged low word and
-its own data into row t.
+its own data into row t. There is one staging register for all rows, so the
+t of a ``MAP_LO`` write does not matter.
+
+Map row t switches middle slot t. Two rules decide what an egress slot
+carries:
+
+- A read address of 80 to 127 reads an empty word (payload 0, both lane-valid
+  bits 0, source-failed bit 0). If the row's write address for ``E_q`` is
+  below 80, that egress slot is written with the empty word. It is not AIS,
+  and it leaves with both lane-valid bits low if it is in service.
+- When several rows of one slot cycle write the same ``E_q`` slot, the row
+  with the highest middle slot wins, because it writes last. One ``I_p``
+  slot can feed several egress slots (multicast).
+
+Register behaviour
+~~~~~~~~~~~~~~~~~~
+
+Reads and writes of the registers above behave as follows, beyond their
+content column.
+
+- A write to a read-only register is dropped and answered OKAY.
+- Address bits [1:0] are ignored.
+- A write to ``COMMIT`` with bit 0 = 0 answers at once and does nothing. A
+  write with bit 0 = 1 waits while the post-reset fill runs or a commit owns
+  the shadow bank (bits 2 and 1), as given in `Ordering and races`_. Reads of
+  ``COMMIT`` never wait.
+- ``COMMIT`` bit 0 (pending) is set from the cycle after the commit request
+  is taken until every partition has received ``ctl_commit``, which is B + 86
+  for a commit that lands at boundary B (see `Timing at the ports`_). Bit 1
+  (shadow owned) is set from the same cycle until B + 80, the last write of
+  the shadow copy. Bit 2 (fill running) is set from the release of
+  ``sys_rst_n`` until both map banks hold the "no connection" row in every
+  row.
+- ``COMMIT_COUNT`` counts when the map read bank switches, at B - 1, so it
+  shows a commit before any traffic changes.
+- ``OVERRIDE[n]`` holds bits [2:0], and its other bits read 0. A write takes
+  effect at the edge after it is taken.
+- ``DROPPED``, ``SEQ_ERRORS`` and ``REALIGNS`` stop at 0xFFFF.
+- A ``MAP_LO[t]`` read returns bits [31:0] of shadow row t as the bank holds
+  it, not the staging register.
+
+AXI4-Lite timing
+~~~~~~~~~~~~~~~~
+
+Every ready is a register that rises for one cycle in answer to a valid
+sampled high at the previous ``div2`` edge. A write takes its address and
+data in either order or together, and is accepted when its first channel
+handshakes. The responses come from registers. Counted in ``div2`` cycles
+from the cycle in which ``arvalid`` (or ``awvalid`` and ``wvalid`` together)
+is first high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - target
+     - ready
+     - ``rvalid`` or ``bvalid``
+   * - ``ID``, ``SCRATCH``, unmapped
+     - cycle 1
+     - cycle 4
+   * - ``PORT[p].REG[i]``
+     - cycle 1
+     - cycle 6 to 9
+   * - ``COMMIT``, ``COMMIT_COUNT``, ``PROTECT_STATUS``, ``OVERRIDE``,
+       SLVERR in the switch's ranges
+     - cycle 1
+     - cycle 6
+   * - ``MAP_LO``, ``MAP_HI`` write, when it need not wait
+     - cycle 1
+     - cycle 7
+   * - ``MAP_LO``, ``MAP_HI`` read, when it need not wait
+     - cycle 1
+     - cycle 8
+
+A transfer that waits (see `Ordering and races`_) answers that much later.
+There is no timeout. A partition that never acknowledges holds the port until
+``sys_rst_n``.
+
+Timing at the ports
+-------------------
+
+The slot-cycle boundary B is the ``div2`` edge from which the partitions
+present slot 0 on ``ing_*``. It cannot be seen at the ports, but every
+boundary B shows on ``tx_*``, because pair 0 of the egress sweep that
+belongs to B leaves at B + 10. After the release of ``sys_rst_n``,
+``tx_pair`` carries the same k on all four ports, counts 0 to 39 without a
+gap and changes at every ``div4`` rising edge. The counts below are in
+``div2`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - when
+   * - pair 0 of the egress sweep of boundary B on ``tx_*``
+     - B + 10, then pair k at B + 10 + 2k
+   * - a word of ingress slot n of the slot cycle that starts at B (slot n on
+       ``ing_*`` at B + n) on ``tx_*``, in egress slot s = 2k or 2k + 1
+     - B + 170 + 2k
+   * - a ``COMMIT`` write whose last channel handshakes at edge h
+     - lands at the first boundary B with B >= h + 4
+   * - first egress slot cycle under the new map on ``tx_*``
+     - B + 90 (pair 0), on all four ports
+   * - ``rx_fail_<p>`` reaching the pin in cycle t0
+     - switch at the first boundary B with B >= t0 + 6
+   * - egress bridge of that switch on port 3
+     - from the egress sweep of B, pair 0 at B + 10
+   * - ingress selector of that switch
+     - from the ingress slot cycle that starts at B, on ``tx_*`` from B + 170
+
+For example, a ``COMMIT`` handshake 4 cycles before a boundary lands at it,
+and one 3 cycles before lands 80 cycles later. The protection switch is never
+later than the first boundary 8 or more cycles after ``rx_fail`` reaches the
+pin, and it may be as early as the first boundary 6 or more cycles after.
+For the two slot cycles after the switch, port 3 carries what ``E_w``
+already held. Those are words of port w from before the failure, and AIS
+where a word was read during the failure and so carries its source-failed
+bit.
+
+Words that never leave as traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These words of port p never leave any egress port as traffic, unprotected
+or protected:
+
+- every word sent with ``rx_fail_<p>`` = 1,
+- every word from the third ``rx_clk`` edge after ``rx_rst_n_<p>`` asserts
+  until the slot 0 word that frames the port again, which is the first one
+  with ``rx_frame_<p>`` arriving 4 or more ``rx_clk`` cycles after the
+  release,
+- every word from an out-of-sequence slot number until the next slot 0 word
+  with ``rx_frame_<p>``.
+
+Their egress slots show AIS or no valid lane instead. After such a run of
+words ends, the first word of each slot that leaves again as traffic was
+sent at most 128 + 81 word times after the end of the run (the fail hold and
+one multiframe). A later first word is a loss after recovery.
+
+Ordering and races
+------------------
+
+The AXI4-Lite slave serves one transfer at a time, and each transfer
+becomes exactly one request on the internal register bus. A transfer that
+arrives while another is in progress waits until that one's response has
+been taken. Transfers therefore take effect in the order in which the slave
+accepts them, and a transfer that has to wait keeps every later transfer
+waiting behind it. When a read and a write are both valid at one edge of an
+idle slave, the kind that was not served last goes first, and after
+``s_axi_aresetn`` that is the write. A read and a write of one register
+presented together therefore return the old value if the read goes first
+and the new value otherwise. A read that follows the write of an RW register
+returns the written value.
+
+The table gives the outcome wherever two requests can meet on one address
+or resource. "Waits" means that the transfer is accepted and its response is
+held back until the condition ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests that meet
+     - outcome
+   * - shadow map access (``MAP_LO``, ``MAP_HI``) during the post-reset fill
+     - Waits until ``COMMIT`` bit 2 is clear. A read then returns the
+       "no connection" row.
+   * - shadow map access during a commit, from the accepted request to the
+       last copy write
+     - Waits until ``COMMIT`` bit 1 is clear. A write then lands in the
+       shadow bank after the copy and stays there for the next commit. A
+       read returns the copied row (the active map) unless it was written
+       since.
+   * - ``COMMIT`` write during the post-reset fill
+     - Waits until ``COMMIT`` bit 2 is clear, like a map access.
+   * - two commits (a ``COMMIT`` write while an earlier commit owns the
+       shadow bank)
+     - The second write waits until the first commit's copy has finished
+       (``COMMIT`` bit 1 clear, B + 81 for a first commit that lands at B).
+       It is then a new request, pending together with the first, and lands
+       at B + 160 at the earliest. ``COMMIT`` bit 0 and the service-mask lock
+       stay set without a gap until the second commit's ``ctl_commit``.
+       Both commits count in ``COMMIT_COUNT``. If the shadow was not written
+       in between, the second commit leaves the traffic as it is.
+   * - shadow map write against a commit
+     - A write whose response came before the ``COMMIT`` write was accepted
+       is part of the commit. A write that the slave accepts after the
+       ``COMMIT`` write waits as above and goes into the next commit. Writes
+       to ``MAP_LO`` and ``MAP_HI`` are not reordered.
+   * - ``MASK_SHADOW`` write against a commit
+     - A write whose response came before the ``COMMIT`` write was accepted
+       is part of the commit. A later write waits from the accepted commit
+       request until every partition has received ``ctl_commit``, so it never
+       takes effect with that commit. ``COMMIT`` bit 0 stays set for the same
+       time. A wait here holds every later transfer too, ``COMMIT`` reads
+       included.
+   * - ``OVERRIDE``, ``SCRATCH`` or partition register write (other than
+       ``MASK_SHADOW``) during a commit
+     - Never waits for the commit. An ``OVERRIDE`` write takes effect slot by
+       slot as given below, whatever the commit is doing.
+   * - ``MASK_SHADOW`` write against a read of ``MASK_ACTIVE``
+     - Free. The active mask changes only at ``ctl_commit``.
+   * - ``OVERRIDE[n]`` write against a protection switch
+     - The entry is read each time slot n is processed, so the write takes
+       effect in each direction from the next time that direction processes
+       slot n. Software changes an entry only while neither port 3 nor a
+       working port whose bit changes has failed. If it does otherwise, the
+       ingress and egress directions of slot n can switch one slot cycle
+       apart, and only slot n of the ports involved can carry one slot
+       cycle of the wrong source or AIS.
+   * - commit, service-mask change or override write at the same boundary
+       as a protection switch
+     - Both take effect from that boundary. The traffic is that of the new
+       map and masks with the protection of the new failed-port set applied.
+       A slot of port 3 that protects a working port must be in port 3's
+       service mask, or it leaves as AIS.
+   * - ``PROTECT_STATUS`` read at a boundary
+     - Free. The read returns the failed-port set before or after the
+       sample.
+   * - read of a counter while it counts, or of ``COMMIT`` or
+       ``COMMIT_COUNT`` at the boundary of a commit
+     - Free. The read returns the value before or after.
+   * - ``SCRATCH``, ``ID``
+     - Never wait.
+
+Reset behaviour at the ports
+----------------------------
+
+The AXI4-Lite handshake and response state is reset only by
+``s_axi_aresetn``. ``sys_rst_n`` resets the logic behind the slave, and
+while that logic is in reset the port behaves as follows:
+
+- No new transfer is accepted. ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` stay low while ``sys_rst_n`` is asserted and until the
+  logic behind the port is out of reset. The half of a write whose other
+  half was already taken can still be taken, so that the write completes.
+- A response that is already valid is held until it is taken.
+- A transfer accepted earlier completes with SLVERR, and a read returns 0
+  with it.
+- Every accepted transfer gets its response unless ``s_axi_aresetn`` is
+  asserted.
+
+The logic behind the port is ready 7 to 11 ``div2`` cycles after the
+release of ``sys_rst_n`` (12.4 to 19.6 ns), by the ``div4`` phase and how
+the synchronizers resolve. A ready can rise from the cycle after that, in
+answer to a valid already waiting. The port stops taking transfers in the
+``div2`` cycle after the first ``div2`` edge that follows the assertion of
+``sys_rst_n``. A transfer whose internal acknowledge comes in that same
+cycle also completes with SLVERR, and such a write may or may not have taken
+effect before the reset cleared the registers.
+
+``s_axi_aresetn`` alone clears the handshake and response state within two
+``div2`` edges of its assertion and drops a response that is waiting to be
+taken. A request that had already reached the internal register bus still
+completes inside the block, so a write caught in that way can take effect
+without a response. The slave takes no new transfer until that request has
+completed. The configuration is never reset by ``s_axi_aresetn``.
+
+While ``sys_rst_n`` is asserted, ``tx_valid`` and ``tx_pair`` of every port
+are 0. After the release every egress slot is unwritten and leaves as AIS,
+with lane-valid bits from the pacer, until the first commit that connects
+it. During ``rx_rst_n_<p>`` and until port p is aligned again, the egress
+slots fed by port p show AIS (source failed) or no valid lane. The first
+words after the alignment are fresh and in sequence. ``s_axi_aresetn`` and
+``rx_rst_n_<p>`` do not touch ``tx_*`` otherwise.
+
+Pulse timing
+------------
+
+Multiframe pulse
+~~~~~~~~~~~~~~~~
+
+``mframe_pulse`` is sampled on ``clk_sys`` and must be at least one
+``clk_sys`` cycle wide. The top captures it in a ``clk_sys`` register and
+holds it until the next ``div4`` edge, and the chip slot counter loads 0 only
+on a ``div4`` edge. The delay from the pulse to slot 0 therefore depends on
+the ``clk_sys`` phase within the ``div4`` cycle in which the pulse is
+sampled. With e0 the ``clk_sys`` edge at which the pulse is first sampled
+high and phi the divider count in the ``clk_sys`` cycle that starts at e0,
+the chip slot counter holds 0 in the ``div2`` cycle that starts d ``clk_sys``
+edges after e0, always at a ``div4`` edge. Only the rising edge of the pulse
+counts, so a pulse wider than one ``clk_sys`` cycle loads once. Counted in
+``clk_sys`` edges after e0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - phi
+     - counter at 0, d
+     - ``ctl_slot`` = 0 at the partitions
+     - boundary B
+     - pair 0 of its egress sweep on ``tx_*``
+   * - 0
+     - 4
+     - 6
+     - 20
+     - 40
+   * - 1
+     - 3
+     - 5
+     - 19
+     - 39
+   * - 2
+     - 2
+     - 4
+     - 18
+     - 38
+   * - 3
+     - 5
+     - 7
+     - 21
+     - 41
+
+Pulses at counts 0, 1 and 2 of one ``div4`` cycle load the counter at the
+same ``div4`` edge, and a pulse at count 3 loads it one ``div4`` cycle later.
+After reset the counter runs free with even slots in the first half of a
+``div4`` cycle, before the first pulse too. A pulse that moves the counter is
+a traffic hit, which "Orewa-XC plan", Moving the multiframe, bounds.
+
+Divider alignment pulse
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_align_pulse`` is sampled on ``clk_sys``, must be high for at least one
+``clk_sys`` cycle and must have been low in the cycle before. Only its
+rising edge counts, so a longer pulse aligns on its first cycle. The
+``div4`` rising edge that is aligned to the chip falls on the fourth
+``clk_sys`` edge after the edge that first samples the pulse high. Until
+then the dividers run to the end of their current ``div4`` cycle and hold
+with ``div2`` and ``div4`` low, so the ``div4`` cycle in which the pulse
+falls lasts 4 + h ``clk_sys`` cycles and no cycle is shortened:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 20 20 14
+
+   * - divider count in the ``clk_sys`` cycle after the sampling edge
+     - hold h, ``clk_sys`` cycles
+     - ``div4`` low before the aligned edge, ``clk_sys`` cycles
+     - ``div2`` low before the aligned edge, ``clk_sys`` cycles
+     - that ``div4`` cycle, ns
+   * - 0
+     - 0
+     - 2
+     - 1
+     - 3.556
+   * - 1
+     - 1
+     - 3
+     - 2
+     - 4.444
+   * - 2
+     - 2
+     - 4
+     - 3
+     - 5.333
+   * - 3
+     - 3
+     - 5
+     - 4
+     - 6.222
+
+A pulse on the chip phase (count 0) changes nothing. From the aligned edge
+on, ``div4`` rises every fourth and ``div2`` every second ``clk_sys`` edge.
+A second rising edge of the pulse before the aligned edge of the first moves
+the aligned edge to four edges after the second, and the hold simply goes
+on. Before the first pulse the divided clocks may start in any phase and
+with short cycles, and in a four-state simulation they are unknown. One
+``div_align_pulse`` is required before the first release of ``sys_rst_n``,
+and ``sys_rst_n`` never moves the dividers.

@@ -1,0 +1,339 @@
+Orewa-XC design review
+======================
+
+A review of the plan worked concrete cases through it before design work
+started: area and pin counts against the floorplan, the timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Every finding below comes with the case that fails, and the
+design has been changed for each one. R22 to R27 are six further failing
+cases, and R28 and R29 were found in this project's own work; each is fixed
+in the design as well. A test stays planned until it has
+been run and passed on the RTL or the layout it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - state
+   * - R1
+     - All TSIs swap pages on one edge. The ``E_q`` writes of middle slots 78
+       and 79 arrive two cycles after the swap and land in the next page, so
+       a commit that moves a connection from middle slot 79 to slot 5 loses
+       one word of an unchanged connection, and the reverse move repeats one.
+     - serious
+     - The page bit is issued with the slot count or the map row and travels
+       down each pipeline. Every TSI port swaps at its own offset, and the
+       write and read sweeps of one page are exactly 80 ``div2`` cycles
+       apart.
+     - ``+test=switch``: connections through middle slots 0, 1, 78 and 79,
+       a commit that moves one between 79 and 5 and back, every other
+       connection checked word for word.
+     - planned
+   * - R2
+     - Masks, map read bank and TSI pages all switch on the commit edge. The
+       partitions then apply the new masks to a slot cycle still switched
+       under the old map, which sends a stale row as traffic, and the first
+       rows of the new slot cycle are read from the old bank.
+     - serious
+     - The commit is distributed for one ``div2`` edge and every unit applies
+       it at its own fixed offset: the map read bank at B - L, the TSI
+       pipelines at B and the partition masks with the first egress word
+       switched under the new map.
+     - ``+test=switch``: a commit that connects an unconnected egress slot
+       and removes another, checked word for word at the switch-over.
+     - planned
+   * - R3
+     - Port 3 carries no extra traffic and its mask marks slot 7
+       unconnected. When port 0 fails, the bridge sends ``E_0`` slot 7 out
+       on port 3, where the mask replaces it with AIS.
+     - serious
+     - An unconnected slot is told by the written bit beside ``E_q``, which
+       travels with the word through the bridge. The partition mask only
+       says which slots are provisioned, and port 3's mask includes every
+       slot that protects a working port.
+     - ``+test=protect``: protection switch of port 0 with port 3 idle. The
+       protected traffic must leave port 3.
+     - planned
+   * - R4
+     - AIS sent with both lanes valid in every slot gives 1.80 Gb/s a slot
+       against 1.31 Gb/s nominal, 37% above an ODU4 port, in every slot from
+       reset on.
+     - serious
+     - AIS replaces the payload only. Its lane-valid bits come from a pacer
+       at the nominal 116.4 lanes a slot cycle.
+     - ``+test=ais``: valid lanes of each AIS slot per slot cycle within one
+       lane of nominal over a window.
+     - planned
+   * - R5
+     - The ring position of the frame marker moves by 80 mod 128 every
+       multiframe (97.7 ns) and crossed through one synchronizer per bit. A
+       torn sample (80 to 32 changes three bits) places all 80 slots wrongly.
+     - serious
+     - Only the write count of the slot 0 word crosses. It changes only at a
+       re-alignment and crosses as held data with a synchronized toggle.
+     - Sign-off crossing check (qualified crossing). ``+test=ppm +ppm=100``
+       and ``+test=ppm +ppm=-100`` with the slot of every word checked.
+     - planned
+   * - R6
+     - ``rx_rst_n`` cleared the Gray write count. A change from 200 to 0
+       flips several bits at once, so the read side can take up to 55 stale
+       entries as new.
+     - serious
+     - ``rx_rst_n`` stops the writes and clears framing only. The count holds
+       and then resumes in single steps, a restart level crosses, and the
+       read side re-aligns on the next frame marker. Only ``sys_rst_n``
+       clears the count.
+     - ``+test=rxreset``: ``rx_rst_n`` alone in mid-traffic at several
+       phases. No stale word may leave, and the first words after
+       re-alignment must be right.
+     - planned
+   * - R7
+     - The map row had no code for "no write". Unused rows (all zero) write
+       ``E_1`` row 0 in middle slots 1 to 79, so port 1 slot 0 carries port
+       0 slot 0.
+     - serious
+     - Write addresses 80 to 127 write nothing. After ``sys_rst_n`` the
+       hardware fills both banks with "no connection" rows before any map
+       access is answered.
+     - ``+test=ais``: reset, program one connection, every other egress slot
+       must be AIS.
+     - planned
+   * - R8
+     - The partition is hardened with its three clocks aligned at its pins,
+       but the top can add an offset between ``div2`` and ``div4``. The
+       gearbox hold at the common edge has about 20 ps at FF, so 512 bits
+       fail in every copy, and only flat timing shows it.
+     - serious
+     - The partition builds its ``clk_sys``, ``div2`` and ``div4`` trees to
+       one insertion delay, the top delivers the three pins within 10 ps of
+       each other, and the partition constraints carry an inter-clock hold
+       margin.
+     - Flat timing across the hierarchy at FF in both modes. The six-pair
+       slack report.
+     - planned
+   * - R9
+     - The single port of the shadow map bank is claimed twice. An AXI4-Lite
+       write just before the boundary meets the read of the new active bank,
+       two commits in a row race the last rows of the copy, and reads during
+       the copy get no free cycle.
+     - serious
+     - The commit logic owns the shadow port from the accepted request to
+       the last copy write, and shadow accesses wait. A second commit waits
+       for the first boundary after the copy. A commit lands at the first
+       boundary at least D + L cycles after the request, and ``COMMIT`` bit 0
+       shows it pending.
+     - ``+test=switch``: a commit requested in each of the last 8 cycles
+       before a boundary, two commits back to back, shadow reads and writes
+       racing a commit and its copy.
+     - planned
+   * - R10
+     - ``sys_rst_n`` reset the divider flops, which then restart on any
+       ``clk_sys`` edge. ``div2`` and ``div4`` end up as much as 2.67 ns off
+       the fabric and the mappers, and the first AXI4-Lite access fails.
+     - serious
+     - ``sys_rst_n`` does not reset the dividers. Only ``div_align_pulse``
+       sets their phase, and one pulse is required before the first release
+       of ``sys_rst_n``.
+     - ``+test=sysreset``: ``sys_rst_n`` alone in mid-traffic, then an
+       AXI4-Lite access in the first cycle after release, with the fabric and
+       mapper models on the chip phase.
+     - planned
+   * - R11
+     - In ``shift`` the clock mux bypasses the divider flop, so the ``div2``
+       registers lose its clock-to-output. The hold lead of the TSI macros
+       falls by about 40 ps at FF and about 2,130 TSI inputs fail hold.
+     - serious
+     - The ``shift`` leg of each divider clock mux carries a hold buffer
+       matched to the divider flop's clock-to-output, 3 ps long at FF. The
+       macro clock lead is sized at FF in both modes.
+     - Sign-off hold slack in ``shift`` at FF. Flat timing in ``shift``.
+     - planned
+   * - R12
+     - The 1,536 east-west bus wires need 117% of the M6 tracks over the TSI
+       row and 211% of the band's M4.
+     - serious
+     - The buses run on M6 over the TSI row, the band and the partitions
+       (about 2,600 tracks) with M7 for the north-south jogs. M4 in the band
+       is left to local wiring.
+     - Global route of the top with its congestion map and no overflow, in a
+       run record.
+     - planned
+   * - R13
+     - Cells counted at synthesis alone. The tree, repair and hold buffers
+       add 8 to 24% on this kit, so 99,000 synthesized cells become 111,000
+       to 127,000 placed, and ``NUM_CONTEXTS`` moves the total by only about
+       4%.
+     - serious
+     - Cells are counted at synthesis and at the first placed run after
+       repair. ``NUM_CONTEXTS`` is set on the placed total, and if the total
+       is still off the planned size is corrected in the documents.
+     - Cell counts in the runs table, at synthesis and after placement and
+       repair.
+     - planned
+   * - R14
+     - A ``div_align_pulse`` that re-phases the dividers by a jump can make
+       one ``div4`` cycle 2.67 ns long.
+     - minor
+     - A re-alignment lets the dividers run to the end of their ``div4``
+       cycle and holds them until the aligned edge, so no cycle is ever
+       shortened.
+     - ``+test=align``: ``div_align_pulse`` at each phase in mid-traffic,
+       with an assertion on the shortest ``div2`` and ``div4`` high and low
+       times seen at the ports.
+     - planned
+   * - R15
+     - ``mframe_pulse`` and ``div_align_pulse`` are independent, so slot 0 can
+       reach the gearbox in either half of a ``div4`` cycle and a pair is
+       lost.
+     - minor
+     - The slot counter loads only on a ``div4`` edge, and the gearbox pairs
+       by slot parity.
+     - ``+test=mframe``: ``mframe_pulse`` at both ``div4`` parities.
+     - planned
+   * - R16
+     - A context phase of 7 bits (the ring index) cannot tell a word 50
+       writes ahead from one written 78 writes ago.
+     - minor
+     - Contexts hold a write count of 8 bits with the lap bit.
+     - ``+test=ppm`` at +100 and -100 ppm.
+     - planned
+   * - R17
+     - Two ring macros side by side cannot both face the logic, and stacked
+       they need 67.2 um of a 55 um partition.
+     - minor
+     - The two pin edges face each other across a channel of at least 14 um.
+     - Floorplan check script (macro orientation, channel width).
+     - planned
+   * - R18
+     - TSI pair 3 centred over partition 3 runs 40 um into the keep-out.
+     - minor
+     - The pairs are packed westward and the row ends west of x = 430 um.
+     - Floorplan check script (keep-out, no cell and no wire below M6).
+     - planned
+   * - R19
+     - Three budget rows were wrong. The TSI read row charged ``clk_sys``
+       uncertainty although ``div2`` captures, the write row left out the
+       macro clock lead and the OCV, and the ring margin left out the
+       crossing latency (7 cycles, not 11).
+     - minor
+     - The rows and the margin are recomputed in the specification. With the
+       read side as built and the crossing bound of the constraints, the
+       margin is 5 cycles.
+     - Placed timing reports in the run records.
+     - planned
+   * - R20
+     - ``shift`` defined only a scan clock, so the six-pair report had nothing
+       in ``shift`` and the names of flat timing did not match.
+     - minor
+     - ``clk_sys``, ``div2`` and ``div4`` keep their names in both modes.
+     - The six-pair slack report in both modes.
+     - planned
+   * - R21
+     - Moving ``mframe_pulse`` backwards leaves slots waiting up to 158
+       ``div2`` cycles, beyond the ring, and a commit in flight switches on
+       the old boundary.
+     - minor
+     - The move is specified as a traffic hit of at most eight slot cycles,
+       with words lost or AIS but never repeated, reordered or stale, and a
+       commit in flight is re-timed to the new boundary.
+     - ``+test=mframe``: ``mframe_pulse`` moved in mid-traffic, checked
+       against the stated hit.
+     - planned
+   * - R22
+     - An override entry that names one preselected working port cannot
+       give 1:3 protection. If entry n names port 0 and port 1 fails, slot n
+       of port 1 is lost although port 3 has the slot free.
+     - serious
+     - Each entry has one enable bit per working port. At each boundary the
+       protected port of slot n is the lowest-numbered failed working port
+       whose bit is set, and nothing is protected while port 3 has failed.
+     - ``+test=protect``: protection switch with ``rx_fail`` at several
+       phases of the slot cycle, two working ports failed, and port 3
+       failed.
+     - planned
+   * - R23
+     - Words written during signal fail wait up to a slot cycle in the ring
+       and are read as good after the fail clears. A failure shorter than a
+       slot cycle can also fall between two boundary samples and never
+       switch.
+     - serious
+     - The fail level is held for 128 words after the last failed word, and
+       the write count lags the level by at least two ``rx_clk`` cycles. A
+       word written during a failure is therefore read with the level high,
+       and every failure spans at least one boundary.
+     - ``+test=protect``: a failure of one word, still seen at a boundary.
+     - planned
+   * - R24
+     - One pacer common to the AIS slots of a port gets the total rate right
+       but can run a single slot up to 10% fast.
+     - serious
+     - Each partition runs a nominal-rate round-robin word counter in which
+       word i belongs to slot i mod 80. An AIS slot marks valid the one or
+       two words that the counter gave it since its previous visit.
+     - ``+test=ais``: valid lanes of each AIS slot, per slot, within one lane
+       of nominal over a window.
+     - planned
+   * - R25
+     - A service-mask write meant for the next commit reaches a partition
+       after the commit request and before that partition's ``ctl_commit``,
+       so it takes effect with the previous commit.
+     - serious
+     - The masks are flops and ``ctl_commit`` copies shadow to active in one
+       cycle. The top holds shadow-mask writes waiting, and the commit
+       pending, from the accepted request until every partition has received
+       ``ctl_commit``.
+     - ``+test=switch``: a service-mask write just after the commit request,
+       which must go into the next commit.
+     - planned
+   * - R26
+     - A core reset alone dropped AXI4-Lite transfers already accepted, so the
+       fabric waits for a response forever.
+     - serious
+     - Only ``s_axi_aresetn`` resets the handshake and response state. During
+       ``sys_rst_n`` no new transfer is accepted, a valid response is held
+       until taken, and an accepted transfer completes with SLVERR.
+     - ``+test=sysreset``: ``sys_rst_n`` while an accepted read waits for a
+       partition, and each reset alone in mid-traffic with an access in the
+       first cycle after it ends.
+     - planned
+   * - R27
+     - A ``mframe_pulse`` of one ``clk_sys`` cycle can fall between the
+       ``div2`` or ``div4`` edges that sample it, and the slot counter is
+       never phased.
+     - serious
+     - The pulse is captured in a ``clk_sys`` register and held until the
+       next ``div4`` edge, where the counter loads 0. The pulse must be at
+       least one ``clk_sys`` cycle wide.
+     - ``+test=mframe``: ``mframe_pulse`` one ``clk_sys`` cycle wide at each
+       of the four ``clk_sys`` phases of a ``div4`` cycle.
+     - planned
+   * - R28
+     - The plan gives the top 16 scan chains of at most 600 flops, which hold
+       9,600 flops. The top's RTL holds about 12,000.
+     - serious
+     - The top has 24 chains (``scan_in`` and ``scan_out`` bits 0 to 23), so
+       each stays under 600 flops. The partitions keep 8 chains each, wired
+       straight to bits 24 to 55.
+     - Scan stitching report and the project's scan flush of the top.
+     - planned
+   * - R29
+     - A phase signal registered in the top (``ctl_phase``) reaches the
+       partition one ``clk_sys`` cycle late and cannot mark the extra cycles
+       of a divider hold, so the partition's ring reads slip by one word in a
+       re-alignment.
+     - serious
+     - ``ctl_phase`` is dropped. The partition compares a ``div2`` toggle of
+       its own with a ``clk_sys`` sample of it and makes no ring read in a
+       cycle that a hold adds.
+     - ``+test=align``: ``div_align_pulse`` at each divider count in
+       mid-traffic, every word checked.
+     - planned
+
+One risk was not shown to fail and is watched: the ``div2`` insertion delay
+at the far sinks of partition 3, estimated at 370 to 480 ps against the 420
+ps limit. The dividers stand near the middle of the band for this reason.
