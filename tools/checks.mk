@@ -1,0 +1,139 @@
+# The project's own checks beside sign-off: command lines and targets
+# Included by the Makefile after tools/tools.mk, whose tool names it uses.
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_SIGNOFF := $(BUILD)/signoff
+
+# Timer sessions and simulations
+CHECK_TIMER = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+CHECK_SIM = $(SIM_EXE) sim -nospecify --threads $(THREADS)
+
+# Libraries for timing, every threshold that repair may use
+CHECK_VTS := LVT RVT SLVT
+CHECK_MACROS := fakeram7_256x256 fakeram7_128x64 fakeregfile_128x64
+CHECK_LIBS_SLOW = $(call cell_libs,SS,$(CHECK_VTS)) $(call macro_libs,$(CHECK_MACROS))
+CHECK_LIBS_FAST = $(call cell_libs,FF,$(CHECK_VTS)) $(call macro_libs,$(CHECK_MACROS))
+CHECK_CELL_LEFS = $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_PORT_LEFS = $(TECH_LEF) $(CHECK_CELL_LEFS) $(call macro_lefs,fakeregfile_128x64)
+CHECK_XC_LEFS = $(TECH_LEF) $(CHECK_CELL_LEFS) $(call macro_lefs,fakeram7_256x256 fakeram7_128x64) $(XC_PORT_LEF)
+CHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),tb/macros/$(macro).v)
+
+# Inputs: sign-off's final layouts, netlists and parasitics by default
+CHECK_PORT_DB ?= $(CHECK_SIGNOFF)/orewa_port/layout/final.def
+CHECK_XC_DB ?= $(CHECK_SIGNOFF)/orewa_xc/layout/final.def
+CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/orewa_port/layout/final.v
+CHECK_XC_NETLIST ?= $(CHECK_SIGNOFF)/orewa_xc/layout/final.v
+CHECK_PORT_CHAINS ?= $(PORT_DIR)/scan_chains.tsv
+CHECK_XC_CHAINS ?= $(XC_DIR)/scan_chains.tsv
+CHECK_PORT_START ?= $(PORT_DIR)/4_scan.odb
+CHECK_PORT_PLACED ?= $(PORT_DIR)/final.def
+check_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(2).spef
+CHECK_PORT_SPEF_SLOW ?= $(call check_spef,orewa_port,slow)
+CHECK_PORT_SPEF_FAST ?= $(call check_spef,orewa_port,fast)
+CHECK_XC_SPEF_SLOW ?= $(call check_spef,orewa_xc,slow)
+CHECK_XC_SPEF_FAST ?= $(call check_spef,orewa_xc,fast)
+CHECK_PARTITIONS := u_port0 u_port1 u_port2 u_port3
+check_flat_spef = $(CHECK_XC_SPEF_$(1)) $(foreach instance,$(CHECK_PARTITIONS),$(instance)=$(CHECK_PORT_SPEF_$(1)))
+
+# Both levels linked, for the clock tree across the hierarchy and flat timing
+CHECK_FLAT_ENV = CHECK_TOP=orewa_xc CHECK_NETLISTS='$(CHECK_PORT_NETLIST) $(CHECK_XC_NETLIST)' \
+  CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW)' CHECK_LIBS_FAST='$(CHECK_LIBS_FAST)' \
+  CHECK_SPEF_SLOW='$(call check_flat_spef,SLOW)' CHECK_SPEF_FAST='$(call check_flat_spef,FAST)' \
+  CHECK_SDC_FUNC=$(XC_SDC_FUNC) CHECK_SDC_SHIFT=$(XC_SDC_SHIFT) CHECK_TIMER='$(CHECK_TIMER)' CHECK_OUT=$(CHECK_DIR)/flat
+
+# One level's database with its own parasitics
+# $(call check_level_env,LEVEL,DB,LEFS,SPEF,SDC)
+check_level_env = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_LEFS='$(3)' CHECK_SPEF_SLOW='$(4)' \
+  CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW) $(if $(filter top,$(1)),$(call xc_port_lib,slow))' \
+  CHECK_SDC_FUNC=$(5) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl
+
+CHECK_SIM_ENV = CHECK_SIM='$(CHECK_SIM)' CHECK_CELL_MODELS=$(CHECK_CELL_MODELS) \
+  CHECK_MACRO_MODELS='$(CHECK_MACRO_MODELS)' CHECK_OUT=$(CHECK_DIR)
+
+.PHONY: checks checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization
+.PHONY: checks-four-state checks-scan checks-cases
+
+checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan
+
+# Clock tree: each level, then both levels linked
+CHECK_TREE_LINES := grep -E '^(clock|clk|div|rx|note|PASS|FAIL)'
+
+.PHONY: checks-clock-tree-port checks-clock-tree-top checks-clock-tree-flat
+checks-clock-tree: checks-clock-tree-port checks-clock-tree-top checks-clock-tree-flat
+
+checks-clock-tree-port:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(call check_level_env,partition,$(CHECK_PORT_DB),$(CHECK_PORT_LEFS),$(CHECK_PORT_SPEF_SLOW),$(PORT_SDC_FUNC)) \
+	  $(CHECK_TIMER) -log $(CHECK_DIR)/clock_tree_port.log scripts/clock_tree_report.tcl | $(CHECK_TREE_LINES)
+
+checks-clock-tree-top:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(call check_level_env,top,$(CHECK_XC_DB),$(CHECK_XC_LEFS),$(CHECK_XC_SPEF_SLOW),$(XC_SDC_FUNC)) \
+	  $(CHECK_TIMER) -log $(CHECK_DIR)/clock_tree_top.log scripts/clock_tree_report.tcl | $(CHECK_TREE_LINES)
+
+checks-clock-tree-flat:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(CHECK_FLAT_ENV) $(CHECK_TIMER) -log $(CHECK_DIR)/clock_tree_flat.log scripts/clock_tree_report.tcl | $(CHECK_TREE_LINES)
+
+# Six clock pairs and flat timing, across the hierarchy
+checks-pairs:
+	$(CHECK_FLAT_ENV) tclsh scripts/pair_slack.tcl
+
+checks-flat:
+	$(CHECK_FLAT_ENV) tclsh scripts/flat_timing.tcl
+
+# SLVT share of each level's final netlist
+checks-slvt:
+	python3 scripts/slvt_share.py $(CHECK_PORT_NETLIST) $(CHECK_XC_NETLIST)
+
+# Partition utilization, at the start and once placed
+# The start is the floorplan once the scan flops are swapped in, which the
+# core was sized for.
+$(CHECK_DIR)/port_start.def: $(CHECK_PORT_START)
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_def %s\n' $< $@ > $(CHECK_DIR)/write_def.tcl
+	$(CHECK_TIMER) -log $(CHECK_DIR)/write_def.log $(CHECK_DIR)/write_def.tcl > /dev/null
+
+checks-utilization: $(CHECK_DIR)/port_start.def
+	python3 scripts/utilization.py $< $(CHECK_PORT_LEFS) --stage start
+	python3 scripts/utilization.py $(CHECK_PORT_PLACED) $(CHECK_PORT_LEFS) --stage placed
+
+# Four-state reset on the RTL, then on both final netlists
+checks-four-state:
+	$(CHECK_SIM_ENV) scripts/four_state_reset.sh
+	$(CHECK_SIM_ENV) scripts/four_state_reset.sh $(CHECK_XC_NETLIST) $(CHECK_PORT_NETLIST)
+
+# Scan flush of the partition's chains and the top's own
+checks-scan:
+	$(CHECK_SIM_ENV) scripts/scan_flush.sh partition $(CHECK_PORT_CHAINS) $(CHECK_PORT_NETLIST)
+	$(CHECK_SIM_ENV) CHECK_PORT_CHAINS=$(CHECK_PORT_CHAINS) scripts/scan_flush.sh top $(CHECK_XC_CHAINS) $(CHECK_XC_NETLIST) $(CHECK_PORT_NETLIST)
+
+# Each check once on its bad case in tests/cases, which must fail
+CHECK_CASE_ENV = CHECK_TOP=case_top CHECK_NETLISTS=tests/cases/timing_case.v \
+  CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW)' CHECK_LIBS_FAST='$(CHECK_LIBS_FAST)' \
+  CHECK_SPEF_SLOW='tests/cases/timing_case_top.spef u_part0=tests/cases/timing_case_part.spef' \
+  CHECK_SPEF_FAST='tests/cases/timing_case_top.spef u_part0=tests/cases/timing_case_part.spef' \
+  CHECK_SDC_FUNC=tests/cases/timing_case.sdc CHECK_SDC_SHIFT=tests/cases/timing_case.sdc \
+  CHECK_TIMER='$(CHECK_TIMER)' CHECK_OUT=$(CHECK_DIR)/cases
+
+# $(call check_must_fail,NAME,COMMAND)
+define check_must_fail
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(2) > $(CHECK_DIR)/cases/$(1).log 2>&1; then \
+	  echo "$(1): the bad case passed"; exit 1; \
+	else \
+	  echo "$(1): $$(grep -E '^FAIL' $(CHECK_DIR)/cases/$(1).log | tail -1)"; \
+	fi
+endef
+
+checks-cases:
+	$(call check_must_fail,clock_tree,$(CHECK_CASE_ENV) CHECK_LEVEL=top $(CHECK_TIMER) scripts/clock_tree_report.tcl)
+	$(call check_must_fail,pair_slack,$(CHECK_CASE_ENV) tclsh scripts/pair_slack.tcl)
+	$(call check_must_fail,flat_timing,$(CHECK_CASE_ENV) tclsh scripts/flat_timing.tcl)
+	$(call check_must_fail,slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_bad.v)
+	$(call check_must_fail,utilization,python3 scripts/utilization.py tests/cases/utilization_bad.def $(TECH_LEF) $(CHECK_CELL_LEFS))
+	$(call check_must_fail,four_state_reset,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases scripts/four_state_reset.sh tests/cases/four_state_bad_xc.sv)
+	$(call check_must_fail,scan_flush,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases CHECK_MACRO_MODELS= scripts/scan_flush.sh partition tests/cases/scan_bad_chains.tsv tests/cases/scan_bad_port.v)
+
+CI_TARGETS += checks-cases
