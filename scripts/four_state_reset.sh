@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Four-state reset simulation of orewa_xc, on its RTL or on given netlists
+# Usage: four_state_reset.sh [NETLIST...]
+set -uo pipefail
+
+fail() {
+  echo "FAIL  four-state reset: $*"
+  exit 1
+}
+
+for name in CHECK_SIM CHECK_CELL_MODELS CHECK_MACRO_MODELS CHECK_OUT; do
+  [ -n "${!name:-}" ] || fail "$name is not set"
+done
+here=$(cd "$(dirname "$0")/.." && pwd)
+cd "$here" || fail "no project folder"
+for file in "$@" $CHECK_MACRO_MODELS; do
+  [ -r "$file" ] || fail "missing input $file"
+done
+out=$CHECK_OUT/four_state_$([ $# -eq 0 ] && echo rtl || echo netlist)
+mkdir -p "$out"
+
+# Sources: kit cells, macros, then the design
+# Netlists replace the RTL, and the partition runs as RTL where no netlist
+# of orewa_port is given.
+. scripts/cell_models.sh
+copy_cell_models "$out/cells" > "$out/files.f" || fail "no cell models in $CHECK_CELL_MODELS"
+printf '%s\n' $CHECK_MACRO_MODELS >> "$out/files.f"
+partition_rtl=(rtl/orewa_pkg.sv rtl/common/*.sv rtl/port/*.sv)
+if [ $# -eq 0 ]; then
+  printf '%s\n' "${partition_rtl[@]}" rtl/xc/*.sv >> "$out/files.f"
+  design="RTL"
+else
+  grep -q '^module orewa_xc\b' "$@" || fail "no module orewa_xc in $*"
+  if ! grep -q '^module orewa_port\b' "$@"; then
+    printf '%s\n' "${partition_rtl[@]}" >> "$out/files.f"
+  fi
+  printf '%s\n' "$@" >> "$out/files.f"
+  design="netlists $*"
+fi
+echo tests/four_state/reset_tb.sv >> "$out/files.f"
+
+# Run
+$CHECK_SIM -f "$out/files.f" --top reset_tb --seed "${CHECK_SEED:-1}" > "$out/sim.log" 2>&1
+status=$?
+grep -E '^(FAIL|     |four-state reset:)' "$out/sim.log"
+if [ $status -ne 0 ] || ! grep -q '^PASS four-state reset' "$out/sim.log"; then
+  grep -E -i -m5 '(error|fatal)' "$out/sim.log"
+  fail "$design, see $out/sim.log"
+fi
+echo "PASS  four-state reset: no control output unknown after reset ($design)"

@@ -1,0 +1,40 @@
+// Eight scan chains of two flops each, but chain 5 holds three
+module orewa_port (clk_sys, clk_div2, clk_div4, rx_clk, ctl_rst_n, rx_rst_n, test_mode, scan_en, scan_in, scan_out);
+  input clk_sys;
+  input clk_div2;
+  input clk_div4;
+  input rx_clk;
+  input ctl_rst_n;
+  input rx_rst_n;
+  input test_mode;
+  input scan_en;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  wire chain0_0;
+  wire chain1_0;
+  wire chain2_0;
+  wire chain3_0;
+  wire chain4_0;
+  wire chain5_0;
+  wire chain5_1;
+  wire chain6_0;
+  wire chain7_0;
+
+  SDFHx1_ASAP7_75t_R flop0_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_0));
+  SDFHx1_ASAP7_75t_R flop0_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain0_0), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R flop1_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_0));
+  SDFHx1_ASAP7_75t_R flop1_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain1_0), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R flop2_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_0));
+  SDFHx1_ASAP7_75t_R flop2_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain2_0), .QN(scan_out[2]));
+  SDFHx1_ASAP7_75t_R flop3_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_0));
+  SDFHx1_ASAP7_75t_R flop3_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain3_0), .QN(scan_out[3]));
+  SDFHx1_ASAP7_75t_R flop4_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_0));
+  SDFHx1_ASAP7_75t_R flop4_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain4_0), .QN(scan_out[4]));
+  SDFHx1_ASAP7_75t_R flop5_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_0));
+  SDFHx1_ASAP7_75t_R flop5_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain5_0), .QN(chain5_1));
+  SDFHx1_ASAP7_75t_R flop5_2 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain5_1), .QN(scan_out[5]));
+  SDFHx1_ASAP7_75t_R flop6_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_0));
+  SDFHx1_ASAP7_75t_R flop6_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain6_0), .QN(scan_out[6]));
+  SDFHx1_ASAP7_75t_R flop7_0 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_0));
+  SDFHx1_ASAP7_75t_R flop7_1 (.CLK(clk_div2), .D(1'b0), .SE(scan_en), .SI(chain7_0), .QN(scan_out[7]));
+endmodule

@@ -1,0 +1,198 @@
+// Four-state reset testbench of orewa_xc: no control output unknown after reset
+`timescale 1ns / 1ps
+
+module reset_tb;
+
+  localparam real CLK_SYS_HALF = 0.44445;
+  localparam real RX_CLK_HALF = 0.61065;
+  localparam int ALIGN_CYCLES = 8;
+  localparam int RESET_CYCLES = 17;
+  localparam int SLOT_CYCLE_SYS = 160;
+  localparam int SETTLE_CYCLES = 3 * SLOT_CYCLE_SYS;
+  localparam int CHECK_CYCLES = SLOT_CYCLE_SYS;
+
+  logic clk_sys = 1'b0;
+  logic [3:0] rx_clk = '0;
+  logic sys_rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  logic [3:0] rx_rst_n = '0;
+  logic div_align_pulse = 1'b0;
+
+  // Control outputs
+  wire s_axi_awready;
+  wire s_axi_wready;
+  wire s_axi_bvalid;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_arready;
+  wire s_axi_rvalid;
+  wire [1:0] s_axi_rresp;
+  wire [5:0] tx_pair [4];
+  wire [3:0] tx_valid [4];
+  wire [55:0] scan_out;
+
+  // Data outputs, not checked
+  wire [31:0] s_axi_rdata;
+  wire [511:0] tx_data [4];
+
+  orewa_xc dut (
+    .clk_sys(clk_sys),
+    .sys_rst_n(sys_rst_n),
+    .mframe_pulse(1'b0),
+    .div_align_pulse(div_align_pulse),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(56'd0),
+    .scan_out(scan_out),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(1'b0),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(16'd0),
+    .s_axi_wvalid(1'b0),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(32'd0),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(1'b1),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(1'b0),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(16'd0),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(1'b1),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .rx_clk_0(rx_clk[0]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_data_0(128'd0),
+    .rx_slot_0(7'd0),
+    .rx_frame_0(1'b0),
+    .rx_fail_0(1'b0),
+    .rx_clk_1(rx_clk[1]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_data_1(128'd0),
+    .rx_slot_1(7'd0),
+    .rx_frame_1(1'b0),
+    .rx_fail_1(1'b0),
+    .rx_clk_2(rx_clk[2]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_data_2(128'd0),
+    .rx_slot_2(7'd0),
+    .rx_frame_2(1'b0),
+    .rx_fail_2(1'b0),
+    .rx_clk_3(rx_clk[3]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_data_3(128'd0),
+    .rx_slot_3(7'd0),
+    .rx_frame_3(1'b0),
+    .rx_fail_3(1'b0),
+    .tx_data_0(tx_data[0]),
+    .tx_pair_0(tx_pair[0]),
+    .tx_valid_0(tx_valid[0]),
+    .tx_data_1(tx_data[1]),
+    .tx_pair_1(tx_pair[1]),
+    .tx_valid_1(tx_valid[1]),
+    .tx_data_2(tx_data[2]),
+    .tx_pair_2(tx_pair[2]),
+    .tx_valid_2(tx_valid[2]),
+    .tx_data_3(tx_data[3]),
+    .tx_pair_3(tx_pair[3]),
+    .tx_valid_3(tx_valid[3])
+  );
+
+  // Clocks, the framer clocks each on a phase of its own
+  always #(CLK_SYS_HALF) clk_sys = ~clk_sys;
+
+  for (genvar port = 0; port < 4; port++) begin : g_rx_clock
+    initial begin
+      #(0.13 * (port + 1));
+      forever #(RX_CLK_HALF) rx_clk[port] = ~rx_clk[port];
+    end
+  end
+
+  // Control outputs by index, with their names for the report
+  localparam int CONTROL_COUNT = 16;
+  string control_name [CONTROL_COUNT] = '{
+    "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp",
+    "s_axi_arready", "s_axi_rvalid", "s_axi_rresp",
+    "tx_pair_0", "tx_pair_1", "tx_pair_2", "tx_pair_3",
+    "tx_valid_0", "tx_valid_1", "tx_valid_2", "tx_valid_3", "scan_out"};
+
+  function automatic logic control_unknown(int index);
+    case (index)
+      0: return $isunknown(s_axi_awready);
+      1: return $isunknown(s_axi_wready);
+      2: return $isunknown(s_axi_bvalid);
+      3: return $isunknown(s_axi_bresp);
+      4: return $isunknown(s_axi_arready);
+      5: return $isunknown(s_axi_rvalid);
+      6: return $isunknown(s_axi_rresp);
+      7, 8, 9, 10: return $isunknown(tx_pair[index - 7]);
+      11, 12, 13, 14: return $isunknown(tx_valid[index - 11]);
+      default: return $isunknown(scan_out);
+    endcase
+  endfunction
+
+  // Sequence from an unknown start: one div_align_pulse with every reset
+  // held, then all resets released together after the minimum sys_rst_n
+  // length. From the settle point every control output is sampled on each
+  // clk_sys falling edge for one slot cycle.
+  real release_time;
+  real known_from [CONTROL_COUNT];
+  int unknown_samples [CONTROL_COUNT];
+
+  initial begin
+    int failures;
+    repeat (4) @(posedge clk_sys);
+
+    // Divider alignment with every reset held
+    @(negedge clk_sys);
+    div_align_pulse = 1'b1;
+    @(negedge clk_sys);
+    div_align_pulse = 1'b0;
+    repeat (ALIGN_CYCLES) @(negedge clk_sys);
+
+    // Resets at the minimum sys_rst_n length, released together
+    repeat (RESET_CYCLES) @(negedge clk_sys);
+    sys_rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    rx_rst_n = '1;
+    release_time = $realtime;
+
+    // First known time of each output, and unknowns after the settle point
+    for (int index = 0; index < CONTROL_COUNT; index++) begin
+      known_from[index] = -1.0;
+      unknown_samples[index] = 0;
+    end
+    for (int cycle = 0; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
+      @(negedge clk_sys);
+      for (int index = 0; index < CONTROL_COUNT; index++) begin
+        if (control_unknown(index)) begin
+          known_from[index] = -1.0;
+          if (cycle >= SETTLE_CYCLES) begin
+            unknown_samples[index]++;
+          end
+        end else if (known_from[index] < 0.0) begin
+          known_from[index] = $realtime - release_time;
+        end
+      end
+    end
+
+    failures = 0;
+    for (int index = 0; index < CONTROL_COUNT; index++) begin
+      if (unknown_samples[index] != 0) begin
+        $display("FAIL %s unknown in %0d of %0d samples after the settle point", control_name[index], unknown_samples[index], CHECK_CYCLES);
+        failures++;
+      end else begin
+        $display("     %s known from %0.1f ns after the release", control_name[index], known_from[index]);
+      end
+    end
+    $display("four-state reset: %0d control outputs, settle point %0d clk_sys cycles after the release, %0d unknown",
+      CONTROL_COUNT, SETTLE_CYCLES, failures);
+    if (failures != 0) begin
+      $error("FAIL four-state reset");
+    end else begin
+      $display("PASS four-state reset");
+    end
+    $finish;
+  end
+
+endmodule
