@@ -21,6 +21,7 @@ module orewa_divider (
   logic [3:1] align_stage;
   logic align_busy;
   logic aligned_edge;
+  logic last_hold;
   logic hold;
   logic [1:0] count;
 
@@ -39,13 +40,18 @@ module orewa_divider (
 
   assign align_busy = align_start | align_stage[1] | align_stage[2];
   assign aligned_edge = align_stage[3] & ~align_busy;
+  assign last_hold = align_stage[2] & ~align_start & ~align_stage[1];
   assign hold = (count == 2'd3) & (align_busy | align_stage[3]) & ~aligned_edge;
 
-  // Loading 0 at the aligned edge is what the count would do anyway, and it
-  // takes a four-state simulation out of X.
+  // The count is 3 in the cycle before the aligned edge at every phase, and
+  // 0 after it. Loading both changes nothing in silicon, but it takes a
+  // four-state simulation out of X with the clocks low before their first
+  // rising edge, which gate models need to see a clean edge.
   always_comb begin
     if (aligned_edge) begin
       count_next = 2'd0;
+    end else if (last_hold) begin
+      count_next = 2'd3;
     end else if (hold) begin
       count_next = 2'd3;
     end else begin
