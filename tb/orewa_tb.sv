@@ -590,6 +590,33 @@ module orewa_tb;
   endclass
 
   bench_event pending [3][$];
+
+  // Queue changes with a constant index only: Verilator's build of push_back
+  // and pop_front on pending[kind], with kind a variable, acted on a stale
+  // copy of another element
+  function automatic void push_event(int kind, bench_event item);
+    case (kind)
+      0: pending[0].push_back(item);
+      1: pending[1].push_back(item);
+      default: pending[2].push_back(item);
+    endcase
+  endfunction
+
+  function automatic bench_event take_event(int kind);
+    bench_event item;
+    case (kind)
+      0: item = pending[0].pop_front();
+      1: item = pending[1].pop_front();
+      default: item = pending[2].pop_front();
+    endcase
+    return item;
+  endfunction
+
+  function automatic void clear_events();
+    pending[0].delete();
+    pending[1].delete();
+    pending[2].delete();
+  endfunction
   logic [3:0] failed_queued = '0;
   bit protect_visible = 0;
 
@@ -698,7 +725,7 @@ module orewa_tb;
       item.name = $sformatf("%s protection, port %0d failed", kind == 1 ? "egress" : "ingress", p);
       item.expected_cycle = expected_protect_cycle(start, kind);
       item.at_latest = 1;
-      pending[kind].push_back(item);
+      push_event(kind, item);
     end
     if (short_stop >= 0.0) queue_release(p, short_stop);
   endfunction
@@ -716,7 +743,7 @@ module orewa_tb;
       item.latest = stop + hold + (kind == 1 ? 3.0 : 4.0) * slot_cycle_ns();
       item.must_show = protect_visible;
       item.name = $sformatf("%s protection, port %0d recovered", kind == 1 ? "egress" : "ingress", p);
-      pending[kind].push_back(item);
+      push_event(kind, item);
     end
   endfunction
 
@@ -1018,10 +1045,7 @@ module orewa_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int i = 0; i < best[kind]; i++) begin
         bench_event item;
-        // index and delete, not pop_front: the simulator's build of pop_front on
-        // an element of this array of queues popped a stale copy
-        item = pending[kind][0];
-        pending[kind].delete(0);
+        item = take_event(kind);
         item.switched_cycle = cycle_div2;
         item.shown = (now <= item.latest);
         if (item.must_show && now > item.latest) fail($sformatf("%s: never seen at the egress ports", item.name));
@@ -1223,7 +1247,7 @@ module orewa_tb;
     mframe_on = 1;
     applied.clear();
     shadow.clear();
-    for (int k = 0; k < 3; k++) pending[k].delete();
+    clear_events();
     bridge_set = '0;
     ingress_set = '0;
     reset_trackers();
@@ -1266,7 +1290,7 @@ module orewa_tb;
     logic [1:0] resp;
     applied.clear();
     shadow.clear();
-    for (int k = 0; k < 3; k++) pending[k].delete();
+    clear_events();
     bridge_set = '0;
     ingress_set = '0;
     failed_queued = '0;
