@@ -15,11 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails on the rows, M5 straps across them, and M6 straps as the
-# supply pins that the top's grid lands on.
+# supply pins that the top's grid lands on. The M5 straps stand twice as
+# dense as the M6 pins: at 5.4 um the rails in the ring channel dropped
+# 1.2% of VDD against the partition's 1% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

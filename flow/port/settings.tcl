@@ -15,6 +15,7 @@ set pin_length 0.192
 # Taps and grid
 set tap_distance 25
 set strap_pitch 5.4
+set m5_strap_pitch 2.7
 
 # Routing
 set min_routing_layer M2
