@@ -77,6 +77,7 @@ module orewa_align
   logic [COUNT_BITS-1:0]         slot0_count_q;
   logic [COUNT_BITS-1:0]         slot0_offset;
   logic [PHASE_BITS-1:0]         align_base;
+  logic [7:0]                    seq_error_held;
   logic [7:0]                    seq_error_seen;
   logic [7:0]                    seq_error_delta;
   logic [16:0]                   seq_error_sum;
@@ -242,8 +243,16 @@ module orewa_align
   end
 
   // Status counters. The write side's error count wraps at 256, and every
-  // alignment adds the errors since the one before.
-  assign seq_error_delta = seq_error_count - seq_error_seen;
+  // alignment adds the errors since the one before. The count crosses like
+  // the slot-0 count: held under the synchronized toggle alone, then summed
+  // one cycle later.
+  always_ff @(posedge clk_div2) begin
+    if (load_event) begin
+      seq_error_held <= seq_error_count;
+    end
+  end
+
+  assign seq_error_delta = seq_error_held - seq_error_seen;
   assign seq_error_sum = {1'b0, seq_errors} + 17'(seq_error_delta);
 
   always_ff @(posedge clk_div2) begin
@@ -251,10 +260,12 @@ module orewa_align
       seq_errors <= '0;
       seq_error_seen <= '0;
       realign_count <= '0;
-    end else if (load_event) begin
-      seq_errors <= seq_error_sum[16] ? '1 : seq_error_sum[15:0];
-      seq_error_seen <= seq_error_count;
-      if (realign_count != '1) begin
+    end else begin
+      if (load_pipe[0]) begin
+        seq_errors <= seq_error_sum[16] ? '1 : seq_error_sum[15:0];
+        seq_error_seen <= seq_error_held;
+      end
+      if (load_event && realign_count != '1) begin
         realign_count <= realign_count + 1'b1;
       end
     end

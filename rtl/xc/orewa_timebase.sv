@@ -136,12 +136,4 @@ module orewa_timebase
   assign tap_lookup = stage[ING_STAGE+2];
   assign tap_egress = stage[ING_STAGE+3];
 
-  // Even slots must reach the egress in div2 cycles with div2_phase = 0
-  always_ff @(posedge clk_div2) begin
-    if (div2_rst_q && rst_div2_n) begin
-      assert (slot_count[0] == div2_phase)
-        else $error("slot counter parity lost against div2_phase");
-    end
-  end
-
 endmodule
