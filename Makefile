@@ -210,10 +210,20 @@ port-early: $(PORT_DIR)/8_placed.odb
 port-ci: $(PORT_DIR)/ci_checks.done port-equiv port-check port-check-case port-early
 
 # Sign-off's quick groups at both levels
+# Sign-off's function checks on the sources, as CI runs them: each level in
+# a folder of its own
 .PHONY: signoff-quick
 signoff-quick:
-	signoff run signoff/orewa_port.toml --only lock,design,bench
-	signoff run signoff/orewa_xc.toml --only lock,design,bench
+	signoff run signoff/orewa_port.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick_port
+	signoff run signoff/orewa_xc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick_xc
+
+# Whole sign-off: both levels from RTL to GDS, the sign-off command at each
+# level, one at a time, then the project's own checks
+.PHONY: signoff
+signoff: port-gds port-views xc-gds
+	signoff run signoff/orewa_port.toml
+	signoff run signoff/orewa_xc.toml
+	$(MAKE) checks
 
 # Picture of the placed partition, and its congestion in the log
 OPENROAD ?= openroad
@@ -232,7 +242,7 @@ tool-versions:
 
 # The partition's back end, the top's rules and the project's own checks;
 # each may add its targets to CI_TARGETS
-CI_TARGETS := port-ci
+CI_TARGETS := port-ci signoff-quick
 -include flow/port/backend.mk
 -include flow/xc/rules.mk
 -include tools/checks.mk

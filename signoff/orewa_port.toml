@@ -2,6 +2,9 @@
 include = "signoff/orewa_port.limits.toml"
 design = "designs/orewa_port.json"
 
+# clk_sys, div2 and div4 come from one divider at the top with a fixed phase
+related_clocks = [["clk_sys", "div2", "div4"]]
+
 [files]
 synth = "build/orewa_port/synth.v"
 def = "build/orewa_port/final.def"
@@ -31,6 +34,13 @@ reason = "Gray write count, restart level, fail level and slot-0 toggle, each th
 scheme = "qualified"
 from = ["u_rx_write.slot0_count", "u_rx_write.seq_error_count"]
 reason = "held from the slot-0 capture until the next one, and loaded on the read side only after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx_write.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain of rx_clk flops ends at its scan_out pin, which is read only in shift, where every flop runs on clk_sys"
 
 [[crossing]]
 scheme = "reset"

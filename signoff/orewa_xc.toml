@@ -2,6 +2,9 @@
 include = "signoff/orewa_xc.limits.toml"
 design = "design.json"
 
+# div2 and div4 are divided from clk_sys on the block, with a fixed phase
+related_clocks = [["clk_sys", "div2", "div4"]]
+
 [vars]
 views = "build/orewa_xc/port_views"
 
