@@ -42,7 +42,12 @@ PORT_GDS_ENV := TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ca
   CELL_GDS='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds' \
   EMPTY_CELLS='fake.*'
 
-$(PORT_DIR)/final.gds: $(PORT_DIR)/final.def scripts/merge_gds.py
+# The final stage writes the DEF with its database, so the GDS follows the
+# content of both through a stamp, as every other stage does.
+$(PORT_STAMPS)/gds: FORCE $(PORT_DIR)/12_final.odb
+	@$(call content_stamp,$@,$(PORT_DIR)/final.def scripts/merge_gds.py,$(PORT_GDS_ENV))
+
+$(PORT_DIR)/final.gds: $(PORT_STAMPS)/gds
 	@echo "$(PORT_TOP): gds"
 	@$(PORT_GDS_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(PORT_DIR)/final.def $(PORT_TOP) $@ > $(PORT_DIR)/final_gds.log 2>&1 \
 	  || { tail -20 $(PORT_DIR)/final_gds.log; exit 1; }
