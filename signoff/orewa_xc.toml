@@ -6,7 +6,7 @@ design = "design.json"
 related_clocks = [["clk_sys", "div2", "div4"]]
 
 [vars]
-views = "build/orewa_xc/port_views"
+views = "build/orewa_port/views"
 
 [files]
 synth = "build/orewa_xc/synth.v"
@@ -39,7 +39,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "orewa_port"
 lef = "$views/orewa_port.lef"
 gds = "build/orewa_port/final.gds"
-lib = { slow = "$views/orewa_port_slow.lib", typical = "$views/orewa_port_typical.lib", fast = "$views/orewa_port_fast.lib" }
+lib = { slow = "$views/orewa_port_SS.lib", typical = "$views/orewa_port_TT.lib", fast = "$views/orewa_port_FF.lib" }
 
 # Crossings
 [[crossing]]

@@ -2,7 +2,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/xc/settings.tcl
-open_stage 3_power
+open_stage 3_scan
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -routability_driven -density $place_density

@@ -2,7 +2,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/xc/settings.tcl
-open_stage 4_global_place
+open_stage 4_stitch
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
@@ -11,7 +11,9 @@ estimate_parasitics -placement
 # and the mode inputs are held constant in both modes.
 buffer_ports -inputs -outputs
 
-repair_design
+# scan_en and test_mode are held by case analysis in both modes, so their
+# nets are buffered by name: scan_en reaches every scan flop
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 
 clock_summary [file join [env_list RESULTS_DIR] 5_repair_timing.tsv]

@@ -11,35 +11,13 @@ XC_SDC_ALL := $(XC_SDC_FUNC) $(XC_SDC_SHIFT) constraints/orewa_xc_common.sdc con
 XC_SETTINGS := flow/xc/settings.tcl flow/common/open.tcl flow/common/report.tcl
 
 # Partition views
-# The abstract and timing models come from the placed partition. Each
-# corner is written in a session of its own, from a copy of the partition's
-# constraints without set_driving_cell.
-XC_PORT_DATABASE ?= $(PORT_DIR)/8_placed.odb
-XC_VIEWS ?= $(XC_DIR)/port_views
-XC_VIEW_CORNERS := slow typical fast
-XC_VIEW_SDC_DIR := $(XC_DIR)/port_views_sdc
+# The abstract and the timing model of each corner come from the routed
+# partition (flow/port/backend.mk), each corner written in a session of its
+# own from constraints without set_driving_cell.
+XC_VIEWS ?= $(PORT_VIEWS)
 XC_PORT_LEF := $(XC_VIEWS)/orewa_port.lef
-xc_port_lib = $(XC_VIEWS)/orewa_port_$(1).lib
-
-# The partition database is hashed, not remade here: its own flow runs first.
-$(XC_STAMPS)/port_views: FORCE
-	@test -f $(XC_PORT_DATABASE) || { echo "no $(XC_PORT_DATABASE): run the partition flow first"; exit 1; }
-	@$(call content_stamp,$@,$(XC_PORT_DATABASE) $(PORT_SDC_ALL) flow/xc/port_views.tcl flow/common/open.tcl,$(XC_VIEW_CORNERS))
-
-$(XC_VIEWS)/done: $(XC_STAMPS)/port_views
-	@mkdir -p $(XC_VIEWS) $(XC_VIEW_SDC_DIR)
-	@for sdc in $(PORT_SDC_ALL); do grep -v '^ *set_driving_cell' $$sdc > $(XC_VIEW_SDC_DIR)/$$(basename $$sdc); done
-	@for corner in $(XC_VIEW_CORNERS); do \
-	  echo "$(PORT_TOP) views: $$corner"; \
-	  case $$corner in slow) libs='$(LIBS_SLOW_CELLS)';; typical) libs='$(LIBS_TYP_CELLS)';; *) libs='$(LIBS_FAST_CELLS)';; esac; \
-	  PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
-	  MACRO_LEFS='$(call macro_lefs,$(PORT_MACROS))' VIEW_LIBS="$$libs $(call macro_libs,$(PORT_MACROS))" \
-	  VIEW_CORNER=$$corner VIEWS_DIR='$(XC_VIEWS)' PORT_DATABASE='$(XC_PORT_DATABASE)' \
-	  VIEW_SDC='$(XC_VIEW_SDC_DIR)/$(notdir $(PORT_SDC_FUNC))' \
-	  $(call pnr_command,flow/xc/port_views.tcl,$(XC_VIEWS)/views_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -20 $(XC_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	@touch $@
+xc_view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+xc_port_lib = $(XC_VIEWS)/orewa_port_$(call xc_view_corner,$(1)).lib
 
 .PHONY: xc-views
 xc-views: $(XC_VIEWS)/done
@@ -108,8 +86,8 @@ endef
 $(eval $(call xc_stage,floorplan,1_floorplan,floorplan,$(XC_DIR)/synth.v))
 $(eval $(call xc_stage,pins,2_pins,pins,$(XC_DIR)/1_floorplan.odb))
 $(eval $(call xc_stage,power,3_power,power,$(XC_DIR)/2_pins.odb))
-$(eval $(call xc_stage,global-place,4_global_place,global_place,$(XC_DIR)/3_power.odb))
-$(eval $(call xc_stage,repair,5_repair,repair,$(XC_DIR)/4_global_place.odb))
+$(eval $(call xc_stage,global-place,4_global_place,global_place,$(XC_DIR)/3_scan.odb))
+$(eval $(call xc_stage,repair,5_repair,repair,$(XC_DIR)/4_stitch.odb))
 $(eval $(call xc_stage,place,6_placed,detail_place,$(XC_DIR)/5_repair.odb))
 $(eval $(call xc_stage,global-route,7_global_route,global_route,$(XC_DIR)/6_placed.odb))
 
@@ -136,3 +114,8 @@ xc-early-placed: $(XC_DIR)/6_placed.odb
 
 .PHONY: xc-all
 xc-all: xc-global-route xc-image
+
+# CI: the early sign-off of the top on its netlist with the partition as a black box
+CI_TARGETS += xc-early
+
+-include flow/xc/backend.mk
