@@ -1,0 +1,110 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is the worst over
+both modes at the slow corner (setup) and the fast corner (hold), in ps;
+the placed rows use ideal clocks, the routed rows extracted parasitics.
+Cells are placed cells without taps and fill; the synthesis rows give
+logic cells without buffers and ties. Figures that touch the SRAM macros
+rest on their typical-only views and are estimates. A record (.rst) stands
+beside each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - P1
+     - ``orewa_port``
+     - 6c945a9
+     - detailed placement
+     - +236
+     - 0
+     - +30
+     - 0
+     -
+     - 4,256 core
+     - 9,485 synth, 11,192 placed
+     - ``port_first_placement.rst``
+   * - X1
+     - ``orewa_xc``
+     - cc85d43
+     - global route
+     - +124
+     - 0
+     - +26
+     - 0
+     -
+     - 93,139 die
+     - 41,207 synth, 51,629 placed
+     - ``xc_first_placement.rst``
+   * - P2
+     - ``orewa_port``
+     - c57a95c
+     - GDS, sign-off slack
+     - +131
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers
+     - 2,029 cells
+     - 12,916
+     - ``port_first_route.rst``
+   * - B1
+     - both (bench)
+     - d6e12bb
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1 of 12 runs passed
+     - ``bench_first_runs.rst``
+   * - B2
+     - both (bench)
+     - 59ce5b5
+     - sign-off bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs passed, 104.7 Gb/s
+     - ``bench_first_runs.rst``
+   * - S1
+     - ``orewa_port``
+     - 59ce5b5
+     - whole sign-off
+     - +151
+     - 0
+     - +6.7
+     - 0
+     - GDS stale
+     - 4,981 die
+     - 10,776 synth
+     - ``signoff_first_full.rst``
+   * - S2
+     - ``orewa_port``
+     - 061b3cb
+     - whole sign-off; DRC and LVS again at 94c4b87
+     - +135
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,986 die
+     - 14,190
+     - ``signoff_first_full.rst``
