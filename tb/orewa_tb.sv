@@ -415,6 +415,8 @@ module orewa_tb;
   real write_accept_time = 0.0;
   int axi_timeout = 4000;
   bit read_accepted = 0;
+  int axi_ready_cycle = -1;
+  int axi_response_cycle = -1;
   bit write_half = 0;
   int core_reset_edges = 0;
 
@@ -430,6 +432,8 @@ module orewa_tb;
     w_done = 0;
     waited = 0;
     resp = 2'bxx;
+    axi_ready_cycle = -1;
+    axi_response_cycle = -1;
     if (order != 2) begin
       s_axi_awvalid = 1'b1;
       s_axi_awaddr = addr;
@@ -449,20 +453,27 @@ module orewa_tb;
       end
       if (snap_bvalid) begin
         if (!(aw_done && w_done)) fail($sformatf("write 0x%04h: response before the transfer was accepted", addr));
+        axi_response_cycle = waited;
         resp = snap_bresp;
         s_axi_bready = 1'b0;
         write_half = 0;
         return;
       end
+      // the slave must have taken address and data at the handshake, so
+      // they change to other values as soon as it has passed
       if (s_axi_awvalid && snap_awready) begin
         aw_done = 1;
         write_half = 1;
         s_axi_awvalid = 1'b0;
+        s_axi_awaddr = ~addr;
+        if (axi_ready_cycle < 0) axi_ready_cycle = waited;
       end
       if (s_axi_wvalid && snap_wready) begin
         w_done = 1;
         write_half = 1;
         s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+        if (axi_ready_cycle < 0) axi_ready_cycle = waited;
       end
       if (aw_done && w_done && !accepted) begin
         write_accept_div2 = div2_count;
@@ -495,6 +506,8 @@ module orewa_tb;
     waited = 0;
     resp = 2'bxx;
     data = 'x;
+    axi_ready_cycle = -1;
+    axi_response_cycle = -1;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = addr;
     s_axi_rready = 1'b1;
@@ -509,13 +522,18 @@ module orewa_tb;
         if (!ar_done) fail($sformatf("read 0x%04h: data before the address was accepted", addr));
         data = snap_rdata;
         resp = snap_rresp;
+        axi_response_cycle = waited;
         s_axi_rready = 1'b0;
         return;
       end
+      // a ready is high for one cycle, in answer to a valid
+      if (ar_done && snap_arready) fail($sformatf("read 0x%04h: s_axi_arready high after the handshake", addr));
       if (s_axi_arvalid && snap_arready) begin
         ar_done = 1;
         read_accepted = 1;
         s_axi_arvalid = 1'b0;
+        s_axi_araddr = ~addr;
+        axi_ready_cycle = waited;
       end
       waited++;
       if (waited > axi_timeout) begin
@@ -650,6 +668,7 @@ module orewa_tb;
     logic [1:0] resp;
     real issued;
     issued = $realtime;
+    unwritten_watch = 0;
     axi_write(ADDR_COMMIT, 32'h1, resp);
     if (resp !== 2'b00) fail($sformatf("commit %s: response %b", name, resp));
     event_item = new();
@@ -853,6 +872,42 @@ module orewa_tb;
     obs_seen[2*k+1] = 1'b1;
   endtask
 
+  // From the release of sys_rst_n until the first commit every egress slot
+  // is unwritten, so each valid lane is AIS. While sys_rst_n is asserted
+  // tx_valid and tx_pair are 0 once the reset has reached the div4 logic.
+  bit unwritten_watch = 0;
+  int core_reset_div4 = 0;
+
+  always @(negedge clk_sys) begin
+    if (!sys_rst_n) begin
+      unwritten_watch = 0;
+      if (div4_last) core_reset_div4++;
+      if (core_reset_div4 > 3) begin
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          if (tx_valid[q] !== 4'h0 || tx_pair[q] !== 6'd0) begin
+            fail($sformatf("port %0d: tx_valid %b, tx_pair %0d while sys_rst_n is asserted", q, tx_valid[q], tx_pair[q]));
+          end
+        end
+      end
+    end else begin
+      if (core_reset_div4 > 0) unwritten_watch = 1;
+      core_reset_div4 = 0;
+    end
+    if (unwritten_watch && test_mode === 1'b0) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (tx_valid[q][lane] !== 1'b0 && tx_data[q][128 * lane +: 128] !== '1) begin
+            fail($sformatf("port %0d: lane %0d valid with a word that is not AIS before the first commit (pair %0d)",
+                           q, lane, tx_pair[q]));
+          end
+        end
+        if (tx_valid[q][1:0] === 2'b10 || tx_valid[q][3:2] === 2'b10) begin
+          fail($sformatf("port %0d: tx_valid %b before the first commit", q, tx_valid[q]));
+        end
+      end
+    end
+  end
+
   function automatic bit in_hit();
     return $realtime < hit_until;
   endfunction
@@ -972,7 +1027,14 @@ module orewa_tb;
   int track_seq [4][80];
   real track_time [4][80];
   bit track_locked [4][80];
-  int ais_run [4][80][$];
+  // AIS lane history per egress slot, a ring of the last 40 visits. Fixed
+  // arrays instead of queues, because Verilator's queue methods on a
+  // variably indexed element can act on a stale copy (see pending[]).
+  localparam int PACER_HISTORY = 40;
+  int ais_lanes [4][80][PACER_HISTORY];
+  int ais_count [4][80];
+  int ais_head [4][80];
+  longint ais_full_windows [4] = '{0, 0, 0, 0};
   longint lanes_total [4];
   longint lanes_measured [4];
   int cycles_measured = 0;
@@ -1184,20 +1246,22 @@ module orewa_tb;
       if (lanes < 1 || obs_valid[q][s] == 2'b10) begin
         fail($sformatf("port %0d slot %0d: AIS with valid %b", q, s, obs_valid[q][s]));
       end
-      ais_run[q][s].push_back(lanes);
+      ais_lanes[q][s][ais_head[q][s]] = lanes;
+      ais_head[q][s] = (ais_head[q][s] + 1) % PACER_HISTORY;
+      if (ais_count[q][s] < PACER_HISTORY) ais_count[q][s]++;
       sum = 0;
-      for (int w = 1; w <= ais_run[q][s].size() && w <= 40; w++) begin
-        sum += ais_run[q][s][ais_run[q][s].size() - w];
+      for (int w = 1; w <= ais_count[q][s]; w++) begin
+        sum += ais_lanes[q][s][(ais_head[q][s] - w + PACER_HISTORY) % PACER_HISTORY];
         pacer_window(w, low, high);
         if (sum < low || sum > high) begin
           fail($sformatf("port %0d slot %0d: %0d AIS lanes in %0d visits, nominal %0d to %0d", q, s, sum, w, low, high));
-          ais_run[q][s].delete();
+          ais_count[q][s] = 0;
           break;
         end
       end
-      if (ais_run[q][s].size() > 64) void'(ais_run[q][s].pop_front());
+      if (ais_count[q][s] == PACER_HISTORY) ais_full_windows[q]++;
     end else begin
-      ais_run[q][s].delete();
+      ais_count[q][s] = 0;
     end
   endfunction
 
@@ -1206,7 +1270,8 @@ module orewa_tb;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         track_locked[q][s] = 0;
         track_port[q][s] = -1;
-        ais_run[q][s].delete();
+        ais_count[q][s] = 0;
+        ais_head[q][s] = 0;
       end
     end
   endfunction
@@ -1389,6 +1454,11 @@ module orewa_tb;
     request_commit("one connection");
     wait_commit_done();
     settle(42);
+
+    // the pacer of every partition is judged over full windows
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      if (ais_full_windows[q] == 0) fail($sformatf("port %0d: no AIS slot was judged over %0d visits", q, PACER_HISTORY));
+    end
   endtask
 
   // R1, R2, R9 and a mask write racing a commit
@@ -1647,6 +1717,23 @@ module orewa_tb;
     read_expect(port_reg(3, 8), 32'h1, 32'h0000_FFFF);
     read_expect(port_reg(3, 9), 32'h2, 32'h0000_FFFF);
     read_expect(port_reg(3, 7), dropped, 32'h0000_FFFF);
+
+    // one skipped slot number on each of ports 0 to 2 in one multiframe
+    for (int p = 0; p < 3; p++) skip_at[p] = 12 + 25 * p;
+    wait (skip_at[0] == -1 && skip_at[1] == -1 && skip_at[2] == -1);
+    for (int p = 0; p < 3; p++) begin
+      item = new();
+      item.port = p;
+      item.kind = 2;
+      item.start = $realtime - 2.0 * NUM_SLOTS * rx_period[p];
+      item.stop = $realtime;
+      disturbances.push_back(item);
+    end
+    settle(6);
+    for (int p = 0; p < 3; p++) read_expect(port_reg(p, 8), 32'h1, 32'h0000_FFFF);
+    read_expect(port_reg(0, 9), 32'h7, 32'h0000_FFFF);
+    read_expect(port_reg(1, 9), 32'h3, 32'h0000_FFFF);
+    read_expect(port_reg(2, 9), 32'h3, 32'h0000_FFFF);
   endtask
 
   // R10, each reset alone, minimum lengths and resets together
@@ -1818,25 +1905,92 @@ module orewa_tb;
         reading = 0;
       end
     join
+
+    shift_check();
+  endtask
+
+  // Scan shift: both divider muxes pass clk_sys, so the div4 outputs and the
+  // div2 AXI4-Lite outputs move at the clk_sys rate. Afterwards the block is
+  // aligned and reset again, and the monitors check the divided rates.
+  localparam int SHIFT_CYCLES = 64;
+
+  task automatic shift_check();
+    logic [5:0] pair_seen;
+    int pair_changes;
+    int ready_pulses;
+    bit ready_last;
+    @(negedge clk_sys);
+    monitor_on = 0;
+    check_on = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDR_ID;
+    s_axi_rready = 1'b1;
+    pair_seen = tx_pair[0];
+    pair_changes = 0;
+    ready_pulses = 0;
+    ready_last = 0;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk_sys);
+      if (tx_pair[0] !== pair_seen) pair_changes++;
+      pair_seen = tx_pair[0];
+      if (s_axi_arready === 1'b1 && ready_last) fail("scan shift: s_axi_arready high for two clk_sys cycles");
+      if (s_axi_arready === 1'b1 && !ready_last) ready_pulses++;
+      ready_last = (s_axi_arready === 1'b1);
+    end
+    note($sformatf("scan shift: tx_pair changed %0d times and s_axi_arready rose %0d times in %0d clk_sys cycles",
+                   pair_changes, ready_pulses, SHIFT_CYCLES));
+    // div4 at its own rate could change tx_pair at most once every 4 cycles
+    if (pair_changes <= SHIFT_CYCLES / 4) fail($sformatf("scan shift: tx_pair changed only %0d times in %0d clk_sys cycles",
+                                                         pair_changes, SHIFT_CYCLES));
+    if (ready_pulses == 0) fail("scan shift: s_axi_arready never rose");
+    s_axi_arvalid = 1'b0;
+    @(negedge clk_sys);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    s_axi_rready = 1'b0;
+
+    // back to func: align, reset and traffic again
+    sys_rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    rx_rst_n = '0;
+    sys_edges(8);
+    send_align(edge_count + 2);
+    release_resets();
+    program_full_map();
+    request_commit("full map after scan shift");
+    wait_commit_done();
+    settle(4);
   endtask
 
   // R15 and R21: the multiframe pulse on the other div4 parity, then moved
   task automatic test_mframe();
+    logic [31:0] dropped [4];
+    logic [31:0] data;
     mframe_phase = seed % 2;
     bring_up();
     program_full_map();
     request_commit("full map");
     wait_commit_done();
     settle(3);
-    for (int move = 0; move < 4; move++) begin
+    for (int move = 0; move < 6; move++) begin
       wait (tx_pair[0] == 6'd20);
       // divider counts 0 to 2 load the counter at the same div4 edge, so the
-      // first move changes nothing; count 3 loads one div4 cycle later
+      // first move changes nothing; count 3 loads one div4 cycle later.
+      // Pulses 20 and 30 div4 cycles late hold half the slots back by 40
+      // and 60 div2 cycles, longer than the ring holds their oldest words,
+      // so visits skip one or two lapped words and read the words behind.
       case (move)
         0: mframe_phase = 2;
         1: mframe_phase = 3;
         2: mframe_div4_base = mframe_div4_base + 10;
-        default: mframe_div4_base = mframe_div4_base - 17;
+        3: mframe_div4_base = mframe_div4_base - 17;
+        4: begin
+          for (int p = 0; p < NUM_PORTS; p++) read_ok(port_reg(p, 7), dropped[p]);
+          mframe_div4_base = mframe_div4_base + 20;
+        end
+        default: mframe_div4_base = mframe_div4_base + 30;
       endcase
       if (move > 0) begin
         hit_until = $realtime + 8.0 * slot_cycle_ns();
@@ -1845,8 +1999,36 @@ module orewa_tb;
       end
       note($sformatf("mframe_pulse moved (%0d)", move));
       settle(10);
+      if (move == 4) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          read_ok(port_reg(p, 7), data);
+          if (data[15:0] <= dropped[p][15:0]) fail($sformatf("port %0d: DROPPED %0d after a 40-cycle hold, %0d before",
+                                                              p, data[15:0], dropped[p][15:0]));
+        end
+      end
     end
   endtask
+
+  // One transfer on an idle slave, with its ready and response cycles
+  task automatic timed_read(input logic [15:0] addr, input int first, input int last);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    timing_check($sformatf("read 0x%04h", addr), first, last);
+  endtask
+
+  task automatic timed_write(input logic [15:0] addr, input logic [31:0] data, input int first, input int last);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    timing_check($sformatf("write 0x%04h", addr), first, last);
+  endtask
+
+  function automatic void timing_check(string name, int first, int last);
+    if (axi_ready_cycle != 1) fail($sformatf("%s: ready in cycle %0d, expected 1", name, axi_ready_cycle));
+    if (axi_response_cycle < first || axi_response_cycle > last) begin
+      fail($sformatf("%s: response in cycle %0d, expected %0d to %0d", name, axi_response_cycle, first, last));
+    end
+  endfunction
 
   // Every register, unmapped addresses, channel orders
   task automatic test_registers();
@@ -1859,6 +2041,22 @@ module orewa_tb;
     bring_up();
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_SCRATCH, 32'h0);
+
+    // ready and response cycles of an idle slave
+    timed_read(ADDR_ID, 4, 4);
+    timed_read(ADDR_SCRATCH, 4, 4);
+    timed_read(unmapped[0], 4, 4);
+    timed_write(ADDR_SCRATCH, 32'h0, 4, 4);
+    timed_read(ADDR_COMMIT_COUNT, 6, 6);
+    timed_read(ADDR_PROTECT_STATUS, 6, 6);
+    timed_read(override_reg(5), 6, 6);
+    timed_write(override_reg(5), 32'h0, 6, 6);
+    timed_read(map_lo(7), 8, 8);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      timed_read(port_reg(p, 9), 6, 9);
+      timed_write(port_reg(p, 2), 32'h0, 6, 9);
+    end
+
     foreach (unmapped[i]) begin
       axi_read(unmapped[i], data, resp);
       if (resp !== 2'b10) fail($sformatf("read of unmapped 0x%04h: response %b", unmapped[i], resp));
@@ -1910,6 +2108,23 @@ module orewa_tb;
       read_expect(port_reg(p, 9), 32'h1, 32'hFFFF);
       for (int i = 10; i < 16; i++) read_expect(port_reg(p, i), 32'h0);
       shadow.mask[p] = {16'(16'h3330 + p), 32'(32'h2222_0000 + p), 32'(32'h1111_0000 + p)};
+    end
+
+    // a read of a partition register never writes it, whatever data the
+    // last write left on the bus
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_ok(port_reg(p, 2), 32'h0000_5A5A);
+      write_ok(port_reg(p, 0), 32'h1111_0000 + p);
+      for (int i = 0; i < 2; i++) begin
+        read_expect(port_reg(p, 1), 32'h2222_0000 + p);
+        read_expect(port_reg(p, 2), 32'h0000_5A5A, 32'h0000_FFFF);
+      end
+      write_ok(port_reg(p, 2), 32'h0000_3330 + p);
+      write_ok(port_reg(p, 1), 32'h2222_0000 + p);
+      for (int i = 0; i < 2; i++) begin
+        read_expect(port_reg(p, 0), 32'h1111_0000 + p);
+        read_expect(port_reg(p, 2), 32'h0000_3330 + p, 32'h0000_FFFF);
+      end
     end
 
     // override table
