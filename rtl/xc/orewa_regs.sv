@@ -4,7 +4,7 @@
 // to the switch for its windows, or sent to one partition as a one-cycle
 // cfg_valid whose cfg_ack completes it. A write to a partition's shadow
 // service mask waits while the switch holds mask_lock, and a write to any
-// read-only register is dropped with SLVERR. The answer goes back as a
+// read-only register is answered OKAY and changes nothing. The answer goes back as a
 // one-cycle reg_ack, and no new request is taken in that cycle.
 module orewa_regs (
   input  logic        clk_div2,
@@ -84,7 +84,7 @@ module orewa_regs (
             end else begin
               state <= ACK;
               reg_ack <= 1'b1;
-              reg_error <= ~(hit_id | hit_scratch) | (hit_id & reg_write);
+              reg_error <= ~(hit_id | hit_scratch | hit_port);
               if (hit_scratch & reg_write) begin
                 scratch <= reg_wdata;
               end

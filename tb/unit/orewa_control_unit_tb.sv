@@ -532,7 +532,7 @@ module orewa_control_unit_tb;
       expect_write(16'h0004, 32'h1234_0000 + order, order, OKAY);
       expect_read(16'h0004, 32'h1234_0000 + order, OKAY);
     end
-    expect_write(16'h0000, 32'hFFFF_FFFF, 1, SLVERR);
+    expect_write(16'h0000, 32'hFFFF_FFFF, 1, OKAY);
     expect_read(16'h0000, 32'h4F58_0001, OKAY);
     expect_read(16'h0008, 32'h0, SLVERR);
     expect_read(16'h000C, 32'h0, SLVERR);
@@ -567,16 +567,16 @@ module orewa_control_unit_tb;
       expect_read(16'h013C + 16'(p * 64), 32'h0, OKAY);
     end
 
-    // Read-only partition registers refuse writes without a request
-    expect_write(16'h0158, 32'h0000_0066, 0, SLVERR);
-    expect_write(16'h01FC, 32'h0000_0066, 2, SLVERR);
+    // Writes to read-only partition registers are answered OKAY without a request
+    expect_write(16'h0158, 32'h0000_0066, 0, OKAY);
+    expect_write(16'h01FC, 32'h0000_0066, 2, OKAY);
     expect_read(16'h0158, 32'h0, OKAY);
 
     // Shadow mask writes wait for mask_lock; reads and refused writes do not
     @(posedge clk_div2);
     mask_lock <= 1'b1;
     expect_read(16'h0140, 32'h7700_0001, OKAY);
-    expect_write(16'h014C, 32'h0000_0066, 0, SLVERR);
+    expect_write(16'h014C, 32'h0000_0066, 0, OKAY);
     start_time = $realtime;
     fork
       expect_write(16'h0144, 32'h0BAD_CAFE, 1, OKAY);
