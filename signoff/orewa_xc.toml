@@ -5,6 +5,9 @@ design = "design.json"
 # div2 and div4 are divided from clk_sys on the block, with a fixed phase
 related_clocks = [["clk_sys", "div2", "div4"]]
 
+# The top holds four partitions and about 68,000 placed cells of its own
+patience = 3
+
 [vars]
 views = "build/orewa_port/views"
 
@@ -43,10 +46,30 @@ lib = { slow = "$views/orewa_port_SS.lib", typical = "$views/orewa_port_TT.lib",
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["sys_rst_n", "rx_rst_n_*"]
+to = ["u_port*.ctl_rst_n", "u_port*.rx_rst_n"]
+modes = ["func"]
+reason = "raw resets into each partition's own reset synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_port*.scan_out"]
+to = ["u_port*.scan_in", "scan_out"]
+modes = ["func"]
+reason = "the partitions' scan pins pass straight through the top; their chains move only in shift, where every flop runs on clk_sys"
+
+[[crossing]]
 scheme = "reset"
 from = ["sys_rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "raw resets into the top's reset synchronizers"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte address bits 1 and 0 select nothing"
 
 # Scan
 [[inserted]]
