@@ -29,10 +29,10 @@ CHECK_XC_CHAINS ?= $(XC_DIR)/scan_chains.tsv
 CHECK_PORT_START ?= $(PORT_DIR)/4_scan.odb
 CHECK_PORT_PLACED ?= $(PORT_DIR)/final.def
 check_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(2).spef
-CHECK_PORT_SPEF_SLOW ?= $(call check_spef,orewa_port,slow)
-CHECK_PORT_SPEF_FAST ?= $(call check_spef,orewa_port,fast)
-CHECK_XC_SPEF_SLOW ?= $(call check_spef,orewa_xc,slow)
-CHECK_XC_SPEF_FAST ?= $(call check_spef,orewa_xc,fast)
+CHECK_PORT_SPEF_SLOW ?= $(call check_spef,orewa_port,SS)
+CHECK_PORT_SPEF_FAST ?= $(call check_spef,orewa_port,FF)
+CHECK_XC_SPEF_SLOW ?= $(call check_spef,orewa_xc,SS)
+CHECK_XC_SPEF_FAST ?= $(call check_spef,orewa_xc,FF)
 CHECK_PARTITIONS := u_port0 u_port1 u_port2 u_port3
 check_flat_spef = $(CHECK_XC_SPEF_$(1)) $(foreach instance,$(CHECK_PARTITIONS),$(instance)=$(CHECK_PORT_SPEF_$(1)))
 
