@@ -79,8 +79,10 @@ if {$step eq "global"} {
   # Estimates on global routes read hold a few ps better than extraction
   # does, so ends left under the margin get padded and routed again here.
   # Late long nets may move to faster layers, which the scan pins' long
-  # wires to the west edge need.
-  repair_routed_timing -hold_margin 5 -design_args {-slew_margin 10 -cap_margin 10} \
+  # wires to the west edge need. Sign-off's extraction read 0.347 ns of slew
+  # where the limit is 0.32 on ten buffer inputs that passed here, so slew
+  # and load keep 25 % in hand in this last round.
+  repair_routed_timing -hold_margin 5 -design_args {-slew_margin 25 -cap_margin 25} \
     -extract_args [list -ext_model_file [env_list PLATFORM_DIR]/rcx_patterns.rules]
   check_wiring
   save_stage 9_route
