@@ -250,3 +250,14 @@ CI_TARGETS := port-ci signoff-quick
 # CI: the partition's flow and checks, and the top's
 .PHONY: ci
 ci: $(CI_TARGETS)
+
+# Pictures of the routed levels for runs/ and the README, drawn by OpenROAD
+# from each level's final DEF
+.PHONY: pictures
+pictures:
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS))' PICTURE_DEF=$(PORT_DIR)/final.def \
+	  PICTURE_FILE=runs/orewa_port_layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(PORT_DIR)/picture.log 2>&1
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(XC_MACROS)) $(XC_PORT_LEF)' PICTURE_DEF=$(XC_DIR)/final.def \
+	  PICTURE_FILE=runs/orewa_xc_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(XC_DIR)/picture.log 2>&1
