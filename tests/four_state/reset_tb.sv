@@ -108,13 +108,15 @@ module reset_tb;
     end
   end
 
-  // Control outputs by index, with their names for the report
-  localparam int CONTROL_COUNT = 16;
+  // Control outputs by index, with their names for the report. scan_out is
+  // left out: outside shift it carries the last flop of each chain, often a
+  // datapath flop with no reset, and the scan flush judges it in shift.
+  localparam int CONTROL_COUNT = 15;
   string control_name [CONTROL_COUNT] = '{
     "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp",
     "s_axi_arready", "s_axi_rvalid", "s_axi_rresp",
     "tx_pair_0", "tx_pair_1", "tx_pair_2", "tx_pair_3",
-    "tx_valid_0", "tx_valid_1", "tx_valid_2", "tx_valid_3", "scan_out"};
+    "tx_valid_0", "tx_valid_1", "tx_valid_2", "tx_valid_3"};
 
   function automatic logic control_unknown(int index);
     case (index)
@@ -126,8 +128,7 @@ module reset_tb;
       5: return $isunknown(s_axi_rvalid);
       6: return $isunknown(s_axi_rresp);
       7, 8, 9, 10: return $isunknown(tx_pair[index - 7]);
-      11, 12, 13, 14: return $isunknown(tx_valid[index - 11]);
-      default: return $isunknown(scan_out);
+      default: return $isunknown(tx_valid[index - 11]);
     endcase
   endfunction
 
