@@ -108,3 +108,30 @@ beside each run that decided something.
      - 4,986 die
      - 14,190
      - ``signoff_first_full.rst``
+   * - S3
+     - ``orewa_xc``
+     - e5ce0db
+     - whole sign-off
+     - +58
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 93,138 die
+     - 68,153
+     - ``signoff_top_full.rst``
+   * - C1
+     - both (own checks)
+     - 8ed8ea2
+     - clock trees, pairs, flat timing, SLVT, utilization, four-state, scan
+     - -291 (flat, scan paths)
+     -
+     - -9.8 (flat)
+     -
+     -
+     -
+     -
+     - ``signoff_top_full.rst``
+
+The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+by ``make pictures`` from each level's final DEF.
