@@ -108,6 +108,18 @@ beside each run that decided something.
      - 4,986 die
      - 14,190
      - ``signoff_first_full.rst``
+   * - S4
+     - ``orewa_port``
+     - c099aaa
+     - whole sign-off with --record: SIGNOFF PASS
+     - +135
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,986 die
+     - 14,190
+     - ``signoff_first_full.rst``
    * - S3
      - ``orewa_xc``
      - e5ce0db
@@ -133,5 +145,6 @@ beside each run that decided something.
      -
      - ``signoff_top_full.rst``
 
-The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+Short excerpts of the sign-off reports of S3 and S4 and the clock-pair
+table of C1 are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF.
