@@ -50,8 +50,10 @@ Views
 
 ``make signoff`` leaves the hand-off views in ``build/orewa_xc`` and
 ``build/orewa_port``: GDS (the fakeram and fakeregfile macros have no
-layout and are empty cells), LEF abstracts, Liberty of the partition for
-each corner, netlists, SPEF and the SDC of each mode in ``constraints/``.
+layout and are empty cells), netlists and SPEF of both levels, the
+partition's LEF abstract and Liberty for each corner, and the SDC of each
+mode in ``constraints/``. The top's own abstract and timing views are not
+yet written.
 The SDC sources ``/opt/signoff/sdc.tcl`` for its port budgets, which count
 from the mean clock arrival at the port registers.
 
