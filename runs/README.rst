@@ -110,7 +110,7 @@ beside each run that decided something.
      - ``signoff_first_full.rst``
    * - S4
      - ``orewa_port``
-     - c099aaa
+     - 00429c8
      - whole sign-off with --record: SIGNOFF PASS
      - +135
      - 0
@@ -134,7 +134,7 @@ beside each run that decided something.
      - ``signoff_top_full.rst``
    * - C1
      - both (own checks)
-     - 8ed8ea2
+     - 524e548
      - clock trees, pairs, flat timing, SLVT, utilization, four-state, scan
      - -291 (flat, scan paths)
      -

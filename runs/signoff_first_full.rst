@@ -76,7 +76,7 @@ The hold margin of 8.4 ps at the fast corner is thin; hold repair added
 about 1,600 buffers, which a realistic minimum delay at the input ports
 would reduce.
 
-A third whole run, with ``--record`` (S4, commit c099aaa, after the RTL
+A third whole run, with ``--record`` (S4, commit 00429c8, after the RTL
 freeze and the bench's mutant tests), passed every check and wrote the
 partition's row of ``runs/signoff.csv``::
 
