@@ -132,6 +132,18 @@ beside each run that decided something.
      - 93,138 die
      - 68,153
      - ``signoff_top_full.rst``
+   * - S3b
+     - ``orewa_xc``
+     - 2cafe00
+     - structure and crossings only, on the layout of S3
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_top_full.rst``
    * - C1
      - both (own checks)
      - 524e548

@@ -25,8 +25,8 @@ SDC, power, IR drop (VSS 1.88%, VDD 1.70%, against 2%) and goals.
 The structure and crossing findings are configuration: the byte address
 bits 1 and 0 select nothing in a map of 32-bit registers, and raw resets
 and scan pins that pass straight to a partition are judged by the
-partition's own sign-off. Both are now listed (commit 524e548), not yet
-re-run. The slew miss on one net comes from sign-off's extraction reading
+partition's own sign-off. Both are now listed (commit 524e548), and on the
+same layout both checks pass (run S3b, ``--only structure,crossings``). The slew miss on one net comes from sign-off's extraction reading
 about 20% more than the flow's on a buffer net; the last routed repair now
 keeps 25% in hand. The clock pin slew miss needs a tree with a slew target
 at the leaves, which is not yet built.
