@@ -134,7 +134,7 @@ beside each run that decided something.
      - ``signoff_top_full.rst``
    * - S3b
      - ``orewa_xc``
-     - 2cafe00
+     - 524e548
      - structure and crossings only, on the layout of S3
      -
      -
