@@ -43,3 +43,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# Outline at RTL freeze: about 2:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5000.0

@@ -87,3 +87,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 103.7
+
+# Outline at RTL freeze: 490.0 x 190.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 93200.0
