@@ -20,6 +20,9 @@ package orewa_pkg;
   localparam int RING_ADDR_BITS = 7;
   localparam int COUNT_BITS = 8;
 
+  // Alignment contexts: 80, or 40 with slot pairs sharing one
+  localparam int ALIGN_CONTEXTS = 40;
+
   // Routing map row: I_p read addresses, E_q selects, E_q write addresses
   localparam int MAP_ROW_BITS = 64;
   localparam int MAP_ADDR_BITS = 7;

@@ -3,7 +3,7 @@
 module orewa_port
   import orewa_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 80
+  parameter int NUM_CONTEXTS = ALIGN_CONTEXTS
 ) (
   input  logic                     clk_sys,
   input  logic                     clk_div2,
