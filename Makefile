@@ -106,7 +106,7 @@ port-synth: $(PORT_DIR)/synth.v
 # $(call port_stage,NAME,DATABASE,SCRIPT,INPUT)
 define port_stage
 $(PORT_STAMPS)/$(1): FORCE $(4)
-	@$$(call content_stamp,$$@,$(4) flow/port/$(3).tcl $(PORT_SETTINGS) $(PORT_SDC_ALL),$$(PORT_ENV))
+	@$$(call content_stamp,$$@,$(4) flow/port/$(3).tcl $(wildcard flow/common/$(3).tcl) $(PORT_SETTINGS) $(PORT_SDC_ALL),$$(PORT_ENV))
 
 $(PORT_DIR)/$(2).odb: $(PORT_STAMPS)/$(1)
 	@echo "$(PORT_TOP): $(3)"
@@ -246,6 +246,8 @@ CI_TARGETS := port-ci signoff-quick
 -include flow/port/backend.mk
 -include flow/xc/rules.mk
 -include tools/checks.mk
+-include tools/congestion.mk
+CI_TARGETS += xc-congestion-case
 
 # CI: the partition's flow and checks, and the top's
 .PHONY: ci

@@ -156,7 +156,21 @@ beside each run that decided something.
      -
      -
      - ``signoff_top_full.rst``
+   * - G1
+     - ``orewa_xc``
+     - e5ce0db
+     - congestion map of the global routes of S3
+     -
+     -
+     -
+     - 3,352 gcells above the adjusted capacity, 2,460 on M6 and 84 on M7
+     -
+     -
+     -
+     - ``xc_congestion.rst``
 
 Short excerpts of the sign-off reports of S3 and S4 and the clock-pair
 table of C1 are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
-by ``make pictures`` from each level's final DEF.
+by ``make pictures`` from each level's final DEF, and the congestion maps
+``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
+global-route database.
