@@ -6,12 +6,12 @@ PYTHON_EXE ?= python3
 CTS_THREADS ?= $(THREADS)
 ROUTE_THREADS ?= 8
 
-PORT_BACKEND_SETTINGS := $(PORT_SETTINGS) flow/common/report.tcl
+PORT_BACKEND_SETTINGS := $(PORT_SETTINGS) flow/common/report.tcl flow/common/corners.tcl
 
 # $(call port_backend_stage,NAME,DATABASE,SCRIPT,INPUT,THREADS,MORE_ENV)
 define port_backend_stage
 $(PORT_STAMPS)/$(1): FORCE $(4)
-	@$$(call content_stamp,$$@,$(4) flow/port/$(3).tcl $(PORT_BACKEND_SETTINGS) $(PORT_SDC_ALL),$$(PORT_ENV) $(6))
+	@$$(call content_stamp,$$@,$(4) flow/port/$(3).tcl $(wildcard flow/common/$(3).tcl) $(PORT_BACKEND_SETTINGS) $(PORT_SDC_ALL),$$(PORT_ENV) $(6))
 
 $(PORT_DIR)/$(2).odb: $(PORT_STAMPS)/$(1)
 	@echo "$(PORT_TOP): $(1)"

@@ -35,14 +35,19 @@ proc track_at {layer x} {
 }
 
 # A row of pins from x_start eastwards, one slot apart, taking the layers in turn
+# Each pin is drawn at its layer's width. The M3 width table allows 0.018 um
+# and then 0.09 um, so a wider pin on M3 would leave a width and a minimum
+# area marker at its port once the port shapes are taken away.
 proc pin_row {names layers x_start slot y} {
   global pin_length
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x $x_start
   set i 0
   foreach name $names {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
     set at [track_at $layer $x]
-    place_pin -pin_name $name -layer $layer -location [list $at $y] -pin_size [list 0.024 $pin_length]
+    place_pin -pin_name $name -layer $layer -location [list $at $y] -pin_size [list $width $pin_length]
     set x [expr {$x + $slot}]
     incr i
   }

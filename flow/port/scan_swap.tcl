@@ -1,65 +1,7 @@
-# orewa_port scan flops: every DFFHQN becomes the SDFH of the same drive and threshold
-# The kit's SDFH has only QN, like DFFHQN, so the function is unchanged with
-# SE low. The reset synchronizers use DFFASRHQN, which has no scan twin, and
-# stay out. SE joins scan_en now and SI waits for the stitching.
+# orewa_port scan flops, swapped in on the power grid
 source flow/common/open.tcl
 open_stage 3_power
 
-set db [ord::get_db]
-set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-  error "scan_swap: no scan_en net"
-}
-
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.)$} $name -> drive vt]} continue
-  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  if {$twin eq "NULL"} {
-    error "scan_swap: no scan twin for $name"
-  }
-
-  # Replace the cell under the same name, with the same nets and place
-  set inst_name [$inst getName]
-  set nets [dict create]
-  foreach pin {CLK D QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
-  set status [$inst getPlacementStatus]
-  odb::dbInst_destroy $inst
-  set scan_flop [odb::dbInst_create $block $twin $inst_name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan_flop findITerm $pin] connect $net
-    }
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
-  $scan_flop setLocation {*}$location
-  $scan_flop setOrient $orient
-  $scan_flop setPlacementStatus $status
-  incr swapped
-}
-puts "scan_swap: $swapped flops swapped to SDFH"
-
-# What stays out: only the asynchronous-reset flops of the reset synchronizers
-set kept {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|ASYNC|SDFL)} $name]} {
-    lappend kept "[$inst getName] ($name)"
-  }
-}
-puts "scan_swap: [llength $kept] flops stay out: [join $kept {, }]"
-foreach item $kept {
-  if {![string match *DFFASRHQN* $item]} {
-    error "scan_swap: a flop without a scan twin is left: $item"
-  }
-}
-
-global_connect
+source flow/common/scan_swap.tcl
 
 save_stage 4_scan

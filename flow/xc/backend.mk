@@ -15,12 +15,12 @@ XC_ROUTE_THREADS ?= 8
 # The back-end stages time both corners, with the partition's fast view
 XC_BACKEND_ENV = $(XC_ENV) \
   LIBS_FAST='$(LIBS_FAST_CELLS) $(call macro_libs,$(XC_MACROS)) $(call xc_port_lib,fast)'
-XC_BACKEND_INPUTS = $(XC_SETTINGS) $(XC_SDC_ALL) $(call xc_port_lib,slow) $(call xc_port_lib,fast)
+XC_BACKEND_INPUTS = $(XC_SETTINGS) flow/common/corners.tcl $(XC_SDC_ALL) $(call xc_port_lib,slow) $(call xc_port_lib,fast)
 
 # $(call xc_backend_stage,NAME,DATABASE,SCRIPT,INPUT,THREADS,MORE_ENV)
 define xc_backend_stage
 $(XC_STAMPS)/$(1): FORCE $(4)
-	@$$(call content_stamp,$$@,$(4) flow/xc/$(3).tcl $(XC_BACKEND_INPUTS),$$(XC_BACKEND_ENV) $(6))
+	@$$(call content_stamp,$$@,$(4) flow/xc/$(3).tcl $(wildcard flow/common/$(3).tcl) $(XC_BACKEND_INPUTS),$$(XC_BACKEND_ENV) $(6))
 
 $(XC_DIR)/$(2).odb: $(XC_STAMPS)/$(1)
 	@echo "$(XC_TOP): $(1)"

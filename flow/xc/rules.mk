@@ -70,7 +70,7 @@ XC_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL
 # $(call xc_stage,NAME,DATABASE,SCRIPT,INPUT)
 define xc_stage
 $(XC_STAMPS)/$(1): FORCE $(4)
-	@$$(call content_stamp,$$@,$(4) flow/xc/$(3).tcl $(XC_SETTINGS) $(XC_SDC_ALL),$$(XC_ENV))
+	@$$(call content_stamp,$$@,$(4) flow/xc/$(3).tcl $(wildcard flow/common/$(3).tcl) $(XC_SETTINGS) $(XC_SDC_ALL),$$(XC_ENV))
 
 $(XC_DIR)/$(2).odb: $(XC_STAMPS)/$(1)
 	@echo "$(XC_TOP): $(3)"
