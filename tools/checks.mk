@@ -77,8 +77,10 @@ checks-clock-tree-flat:
 	set -o pipefail; $(CHECK_FLAT_ENV) $(CHECK_TIMER) -log $(CHECK_DIR)/clock_tree_flat.log scripts/clock_tree_report.tcl | $(CHECK_TREE_LINES)
 
 # Six clock pairs and flat timing, across the hierarchy
+CHECK_PAIRS_TABLE = $(CHECK_DIR)/clock_pairs.tsv
+
 checks-pairs:
-	$(CHECK_FLAT_ENV) tclsh scripts/pair_slack.tcl
+	$(CHECK_FLAT_ENV) CHECK_PAIRS_TABLE=$(CHECK_PAIRS_TABLE) tclsh scripts/pair_slack.tcl
 
 checks-flat:
 	$(CHECK_FLAT_ENV) tclsh scripts/flat_timing.tcl
@@ -117,6 +119,14 @@ CHECK_CASE_ENV = CHECK_TOP=case_top CHECK_NETLISTS=tests/cases/timing_case.v \
   CHECK_SDC_FUNC=tests/cases/timing_case.sdc CHECK_SDC_SHIFT=tests/cases/timing_case.sdc \
   CHECK_TIMER='$(CHECK_TIMER)' CHECK_OUT=$(CHECK_DIR)/cases
 
+# An rx_clk to clk_sys crossing inside the copy that only the partition's
+# own bound fails
+CHECK_CASE_RX_ENV = CHECK_TOP=case_rx_top CHECK_NETLISTS=tests/cases/timing_case_rx.v \
+  CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW)' CHECK_LIBS_FAST='$(CHECK_LIBS_FAST)' \
+  CHECK_SPEF_SLOW=u_part0=tests/cases/timing_case_rx_part.spef CHECK_SPEF_FAST=u_part0=tests/cases/timing_case_rx_part.spef \
+  CHECK_SDC_FUNC=tests/cases/timing_case_rx.sdc CHECK_SDC_SHIFT=tests/cases/timing_case_rx.sdc \
+  CHECK_TIMER='$(CHECK_TIMER)' CHECK_OUT=$(CHECK_DIR)/cases/rx
+
 # $(call check_must_fail,NAME,COMMAND)
 define check_must_fail
 	@mkdir -p $(CHECK_DIR)/cases
@@ -129,8 +139,9 @@ endef
 
 checks-cases:
 	$(call check_must_fail,clock_tree,$(CHECK_CASE_ENV) CHECK_LEVEL=top $(CHECK_TIMER) scripts/clock_tree_report.tcl)
-	$(call check_must_fail,pair_slack,$(CHECK_CASE_ENV) tclsh scripts/pair_slack.tcl)
+	$(call check_must_fail,pair_slack,$(CHECK_CASE_ENV) CHECK_PAIRS_TABLE=$(CHECK_DIR)/cases/clock_pairs.tsv tclsh scripts/pair_slack.tcl)
 	$(call check_must_fail,flat_timing,$(CHECK_CASE_ENV) tclsh scripts/flat_timing.tcl)
+	$(call check_must_fail,flat_timing_rx,$(CHECK_CASE_RX_ENV) tclsh scripts/flat_timing.tcl)
 	$(call check_must_fail,slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_bad.v)
 	$(call check_must_fail,utilization,python3 scripts/utilization.py tests/cases/utilization_bad.def $(TECH_LEF) $(CHECK_CELL_LEFS))
 	$(call check_must_fail,four_state_reset,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases scripts/four_state_reset.sh tests/cases/four_state_bad_xc.sv)
