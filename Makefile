@@ -247,6 +247,7 @@ CI_TARGETS := port-ci signoff-quick
 -include flow/xc/rules.mk
 -include tools/checks.mk
 -include tools/congestion.mk
+-include tools/hold.mk
 CI_TARGETS += xc-congestion-case
 
 # CI: the partition's flow and checks, and the top's

@@ -16,17 +16,19 @@ if {[info exists ::env(CHECK_MODE)]} {
       set line [list $launch $capture]
       foreach delay {max min} {
         set worst ""
+        set startpoint ""
         set endpoint ""
         if {[llength [get_clocks -quiet $launch]] && [llength [get_clocks -quiet $capture]]} {
           foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -group_path_count 1] {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} {
               set worst $slack
+              set startpoint [get_full_name [get_property $path startpoint]]
               set endpoint [get_full_name [get_property $path endpoint]]
             }
           }
         }
-        lappend line $worst $endpoint
+        lappend line $worst $startpoint $endpoint
       }
       puts $result [join $line "\t"]
     }
@@ -43,42 +45,50 @@ foreach {mode corner file} [run_sessions [info script] pairs] {
   if {[file readable $file]} {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] "\n"] {
-      lassign [split $line "\t"] launch capture setup setup_end hold hold_end
-      dict set found "$launch $capture" [list $setup $setup_end $hold $hold_end]
+      set fields [split $line "\t"]
+      dict set found [lrange $fields 0 1] [lrange $fields 2 end]
     }
     close $handle
   }
   foreach launch $clocks {
     foreach capture $clocks {
       if {$launch eq $capture} continue
-      set setup ""
-      set hold ""
-      set setup_end ""
-      set hold_end ""
-      if {[dict exists $found "$launch $capture"]} {
-        lassign [dict get $found "$launch $capture"] setup setup_end hold hold_end
+      set paths {"" "" "" "" "" ""}
+      if {[dict exists $found [list $launch $capture]]} {
+        set paths [dict get $found [list $launch $capture]]
       }
+      lassign $paths setup setup_start setup_end hold hold_start hold_end
       set ok [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
       incr failures [expr {!$ok}]
-      lappend rows [list $mode $corner "$launch -> $capture" [slack_text $setup] [slack_text $hold] \
-        [expr {$ok ? "" : "FAIL"}] $setup_end $hold_end]
+      lappend rows [list $mode $corner $launch $capture [slack_text $setup] [slack_text $hold] \
+        [expr {$ok ? "met" : "FAIL"}] $setup_start $setup_end $hold_start $hold_end]
     }
   }
 }
 
-set table [open [file join [setting CHECK_OUT] pair_slack.txt] w]
-foreach handle [list stdout $table] {
-  puts $handle [format "%-6s %-5s %-17s %10s %10s  %s" mode corner pair setup_ps hold_ps ""]
-  foreach row $rows {
-    puts $handle [format "%-6s %-5s %-17s %10s %10s  %s" {*}[lrange $row 0 5]]
-  }
-  puts $handle ""
-  puts $handle "Worst endpoints (setup, hold):"
-  foreach row $rows {
-    puts $handle "  [lindex $row 0] [lindex $row 1] [lindex $row 2]: [lindex $row 6], [lindex $row 7]"
-  }
+# The table for the run records, then the same on the terminal
+set table_file [setting CHECK_PAIRS_TABLE]
+file mkdir [file dirname $table_file]
+set table [open $table_file w]
+puts $table [join {mode corner launch capture setup_ps hold_ps result setup_from setup_to hold_from hold_to} "\t"]
+foreach row $rows {
+  puts $table [join $row "\t"]
 }
 close $table
+
+puts [format "%-6s %-6s %-8s %-8s %10s %10s  %s" mode corner launch capture setup_ps hold_ps result]
+foreach row $rows {
+  puts [format "%-6s %-6s %-8s %-8s %10s %10s  %s" {*}[lrange $row 0 6]]
+}
+puts ""
+puts "Worst paths:"
+foreach row $rows {
+  lassign $row mode corner launch capture setup hold result setup_start setup_end hold_start hold_end
+  puts "  $mode $corner $launch -> $capture"
+  puts "    setup $setup: $setup_start -> $setup_end"
+  puts "    hold  $hold: $hold_start -> $hold_end"
+}
+puts "Table in $table_file"
 
 if {$failures} {
   puts "FAIL  $failures of [llength $rows] pair slacks negative or missing"

@@ -100,18 +100,57 @@ proc load_design {mode corner} {
     estimate_parasitics -placement
   }
 
-  # Partition exceptions in the flat design
-  # The top's constraints see each partition as a timing view, so the
-  # partition's own bounds on its rx_clk crossings are added here, as its
-  # constraints set them: one clk_sys period, no hold check.
-  if {[llength $partitions] && [llength [get_clocks -quiet rx_clk*]]} {
-    set rx_clocks [get_clocks rx_clk*]
-    set_max_delay 888.9 -ignore_clock_latency -from $rx_clocks -to [get_clocks {clk_sys div2}]
-    set_false_path -hold -from $rx_clocks -to [get_clocks {clk_sys div2}]
-    set scan_inputs [get_ports -quiet scan_in*]
-    if {[llength $scan_inputs]} {
-      set_max_delay 888.9 -ignore_clock_latency -from $scan_inputs -to $rx_clocks
-      set_false_path -hold -from $scan_inputs -to $rx_clocks
+  # Partition exceptions in functional mode
+  # The top bounds its rx clocks clock to clock, so in the flat design its
+  # bound of one rx_clk period also reaches the crossings inside each copy.
+  # We set the partition's own bound on them again, from rx_clk_<p> to the
+  # copy's clk_sys and div2 registers. As in the partition, the Gray write
+  # count, the restart level and the fail level cross through synchronizers,
+  # and the slot 0 count crosses as data held steady under a synchronized
+  # toggle. One clk_sys period keeps the bits of a Gray count within one
+  # sample of each other and the crossing latency inside the ring margin,
+  # and hold means nothing there.
+  # The partition's bounds from or to its own ports (scan entry into rx_clk,
+  # the last rx_clk flop of a chain to scan_out, the reset pins) are not set
+  # here. In the flat design those paths run on through the top, whose own
+  # bounds cover the whole path, and a port bound laid over the whole path
+  # would charge the top's wires and port budget to the partition's share.
+  if {$mode eq "func" && [llength $partitions]} {
+    set core_registers [dict create]
+    foreach pin [all_registers -clock [get_clocks {clk_sys div2}] -data_pins] {
+      set owner [lindex [split [get_full_name $pin] /] 0]
+      if {$owner in $partitions} {
+        dict lappend core_registers $owner $pin
+      }
+    }
+    foreach instance $partitions {
+      if {[llength [get_pins -quiet $instance/rx_clk]] == 0} continue
+      if {![regexp {([0-9]+)$} $instance -> port] || [llength [get_clocks -quiet rx_clk_$port]] == 0} {
+        puts "FAIL  no clock rx_clk_<p> for the rx_clk pin of $instance"
+        exit 1
+      }
+      if {![dict exists $core_registers $instance]} {
+        puts "FAIL  no clk_sys or div2 registers in $instance"
+        exit 1
+      }
+
+      # The rx clock mux offers clk_sys to the framer-side registers as well,
+      # and all_registers ignores case analysis, so those registers are taken
+      # out again.
+      set framer [dict create]
+      foreach pin [all_registers -clock [get_clocks rx_clk_$port] -data_pins] {
+        dict set framer [get_full_name $pin] 1
+      }
+      set own {}
+      foreach pin [dict get $core_registers $instance] {
+        if {![dict exists $framer [get_full_name $pin]]} {
+          lappend own $pin
+        }
+      }
+
+      set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk_$port] -to $own
+      set_false_path -hold -from [get_clocks rx_clk_$port] -to $own
+      puts "partition bound: rx_clk_$port to [llength $own] clk_sys and div2 register pins of $instance"
     }
   }
   return $partitions
