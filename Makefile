@@ -28,14 +28,17 @@ cell_libs = $(foreach vt,$(2), \
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-CELL_VTS := LVT RVT
+# SLVT cells are read for the clock trees and dividers only, and barred
+# everywhere else
+CELL_VTS := LVT RVT SLVT
 LIBS_SLOW_CELLS := $(call cell_libs,SS,$(CELL_VTS))
 LIBS_TYP_CELLS := $(call cell_libs,TT,$(CELL_VTS))
 LIBS_FAST_CELLS := $(call cell_libs,FF,$(CELL_VTS))
 
 # LEF: technology, cells by threshold, macros by name
 TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
-CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 macro_libs = $(foreach macro,$(1),$(KIT_LIB)/$(macro).lib)
 macro_lefs = $(foreach macro,$(1),$(KIT_LEF)/$(macro).lef)
 
@@ -44,8 +47,8 @@ macro_lefs = $(foreach macro,$(1),$(KIT_LEF)/$(macro).lef)
 # floorplan, so flops without a twin (DFFHQx4, falling-edge) and latches are
 # barred; the small and fractional drives are barred as in the kit's flow.
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
-SYNTH_DONT_USE := $(KIT_DONT_USE) SDF* DFFHQx4* DFFL* DHL* DLL*
-PNR_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFL* DHL* DLL*
+SYNTH_DONT_USE := $(KIT_DONT_USE) *_ASAP7_75t_SL SDF* DFFHQx4* DFFL* DHL* DLL*
+PNR_DONT_USE := $(KIT_DONT_USE) *_ASAP7_75t_SL DFFHQx4* DFFL* DHL* DLL*
 
 include tools/tools.mk
 
@@ -220,10 +223,11 @@ signoff-quick:
 # Whole sign-off: both levels from RTL to GDS, the sign-off command at each
 # level, one at a time, then the project's own checks
 .PHONY: signoff
+SIGNOFF_CORES ?= 12
 signoff: port-gds port-views xc-gds
-	signoff run signoff/orewa_port.toml
-	signoff run signoff/orewa_xc.toml
-	$(MAKE) checks
+	signoff run signoff/orewa_port.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/orewa_xc.toml --record -j $(SIGNOFF_CORES)
+	$(MAKE) -k checks
 
 # Picture of the placed partition, and its congestion in the log
 OPENROAD ?= openroad

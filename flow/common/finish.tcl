@@ -2,9 +2,9 @@
 set results [env_list RESULTS_DIR]
 
 # Fill
-# Plain fillers of both thresholds, since decap cells put M1 beside routed
+# Plain fillers of every threshold, since decap cells put M1 beside routed
 # wires and a gap takes the implant of its neighbours.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -24,22 +24,24 @@ endef
 $(eval $(call port_backend_stage,cts,9_cts,cts,$(PORT_DIR)/8_placed.odb,$(CTS_THREADS),))
 $(eval $(call port_backend_stage,global-route,10_global_route,route,$(PORT_DIR)/9_cts.odb,$(ROUTE_THREADS),ROUTE_STEP=global))
 $(eval $(call port_backend_stage,route,11_route,route,$(PORT_DIR)/10_global_route.odb,$(ROUTE_THREADS),ROUTE_STEP=detailed))
-$(eval $(call port_backend_stage,final,12_final,finish,$(PORT_DIR)/11_route.odb,$(CTS_THREADS),))
+$(eval $(call port_backend_stage,eco,11_eco,eco,$(PORT_DIR)/11_route.odb,$(ROUTE_THREADS),))
+$(eval $(call port_backend_stage,final,12_final,finish,$(PORT_DIR)/11_eco.odb,$(CTS_THREADS),))
 
 # The final stage also leaves the DEF, the netlist and the SPEF; the kit has
 # one set of extraction rules, so one SPEF serves every corner
 $(PORT_DIR)/final.def $(PORT_DIR)/final.v $(PORT_DIR)/final.spef: $(PORT_DIR)/12_final.odb
 
-.PHONY: port-cts port-global-route port-route port-final
+.PHONY: port-cts port-global-route port-route port-eco port-final
 port-cts: $(PORT_DIR)/9_cts.odb
 port-global-route: $(PORT_DIR)/10_global_route.odb
 port-route: $(PORT_DIR)/11_route.odb
+port-eco: $(PORT_DIR)/11_eco.odb
 port-final: $(PORT_DIR)/12_final.odb
 
 # GDS: the routed DEF with the kit's cell layouts; the ring macros have none
 PORT_GDS_ENV := TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(call macro_lefs,$(PORT_MACROS))' \
   LAYER_TECH='$(PLATFORM_DIR)/KLayout/asap7.lyt' \
-  CELL_GDS='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds' \
+  CELL_GDS='$(CELL_GDS)' \
   EMPTY_CELLS='fake.*'
 
 # The final stage writes the DEF with its database, so the GDS follows the

@@ -39,11 +39,15 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# LVT buffers take about 40 ps off the insertion delay at the slow corner,
-# against the RVT ones that the builder picks alone, and the div2 tree
-# through the top to the far partition needs that room.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -apply_ndr none
+# SLVT buffers, barred everywhere else, keep the common insertion delay of
+# clk_sys, div2 and div4 short, because the div2 tree through the top to the
+# far partition has to stay within its limit. The sink slew aim is set at
+# the slow corner so that register clock pins stay under 60 ps at the
+# typical one.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -max_sink_slew $clock_sink_slew -apply_ndr none
+set_dont_use $clock_buffers
 
 # Each macro clock pin gets a buffer of its own, fed from the root of its
 # clock's tree and placed beside the root's driver. That clocks the macro

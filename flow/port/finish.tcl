@@ -2,7 +2,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/corners.tcl
-open_stage_corners 11_route
+open_stage_corners 11_eco
 
 set final_stage 12_final
 source flow/common/finish.tcl

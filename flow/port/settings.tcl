@@ -17,6 +17,9 @@ set tap_distance 25
 set strap_pitch 5.4
 set m5_strap_pitch 2.7
 
+# Clock trees: register clock pin slew aim at the slow corner (ps)
+set clock_sink_slew 70
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M5

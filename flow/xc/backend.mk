@@ -33,10 +33,13 @@ $(XC_DIR)/$(2).odb: $(XC_STAMPS)/$(1)
 xc-$(1): $(XC_DIR)/$(2).odb
 endef
 
-$(eval $(call xc_backend_stage,cts,7_cts,cts,$(XC_DIR)/6_placed.odb,$(XC_CTS_THREADS),))
+# The clock-tree stage sources one script a tree
+XC_CTS_STEPS := $(sort $(wildcard flow/xc/cts_*.tcl))
+$(eval $(call xc_backend_stage,cts,7_cts,cts,$(XC_DIR)/6_placed.odb $(XC_CTS_STEPS),$(XC_CTS_THREADS),))
 $(eval $(call xc_backend_stage,route-global,8_global_route,route,$(XC_DIR)/7_cts.odb,$(XC_ROUTE_THREADS),ROUTE_STEP=global))
 $(eval $(call xc_backend_stage,route,9_route,route,$(XC_DIR)/8_global_route.odb,$(XC_ROUTE_THREADS),ROUTE_STEP=detailed))
-$(eval $(call xc_backend_stage,final,10_final,finish,$(XC_DIR)/9_route.odb,$(XC_CTS_THREADS),))
+$(eval $(call xc_backend_stage,eco,9_eco,eco,$(XC_DIR)/9_route.odb,$(XC_ROUTE_THREADS),))
+$(eval $(call xc_backend_stage,final,10_final,finish,$(XC_DIR)/9_eco.odb,$(XC_CTS_THREADS),))
 
 # The final stage also leaves the DEF, the netlist and the SPEF
 $(XC_DIR)/final.def $(XC_DIR)/final.v: $(XC_DIR)/10_final.odb
@@ -46,7 +49,7 @@ $(XC_DIR)/final.def $(XC_DIR)/final.v: $(XC_DIR)/10_final.odb
 XC_PORT_GDS ?= $(PORT_DIR)/final.gds
 XC_GDS_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(call macro_lefs,$(XC_MACROS)) $(XC_PORT_LEF)' \
   LAYER_TECH='$(PLATFORM_DIR)/KLayout/asap7.lyt' \
-  CELL_GDS='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(XC_PORT_GDS)' \
+  CELL_GDS='$(CELL_GDS) $(XC_PORT_GDS)' \
   EMPTY_CELLS='fake.*'
 
 # The partition's GDS is hashed, not remade here: its own back end runs first.

@@ -2,7 +2,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/corners.tcl
-open_stage_corners 9_route
+open_stage_corners 9_eco
 
 set final_stage 10_final
 source flow/common/finish.tcl

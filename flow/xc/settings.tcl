@@ -20,6 +20,12 @@ set tap_distance 25
 set strap_pitch 5.4
 set top_strap_pitch 10.8
 
+# Clock trees
+# Register clock pin slew aim at the slow corner, and the lead of the top's
+# clk_sys registers over its div2 registers, both in ps
+set clock_sink_slew 70
+set clock_sys_lead 80
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

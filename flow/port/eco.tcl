@@ -1,0 +1,17 @@
+# orewa_port ECO on the routed design
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/corners.tcl
+source flow/port/settings.tcl
+open_stage_corners 11_route
+set_dont_use [env_list DONT_USE]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Sign-off's extraction read up to 8 % more slew than the flow's, so slew
+# and load keep 25 % in hand, and hold keeps 5 ps.
+set eco_stage 11_eco
+set eco_repair {
+  repair_routed_timing -hold_margin 5 -design_args {-slew_margin 25 -cap_margin 25} \
+    -extract_args [list -ext_model_file $rules]
+}
+source flow/common/eco.tcl
