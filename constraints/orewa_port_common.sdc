@@ -50,13 +50,9 @@ set div2_inputs [get_ports {ctl_slot[*] ctl_commit egr_data[*] egr_valid[*] egr_
 set div2_outputs [get_ports {ing_data[*] ing_valid[*] ing_fail ing_port_fail cfg_ack cfg_rdata[*]}]
 set div2_side [at_mean_arrival div2]
 set_input_delay {*}$div2_side -max $budget(div2_north) $div2_inputs
+set_input_delay {*}$div2_side -min 0 $div2_inputs
 set_output_delay {*}$div2_side -max $budget(div2_north) $div2_outputs
-
-# The top's div2 registers change the north inputs no sooner than 15 ps
-# after the partition's mean div2 arrival, and its capturing registers
-# accept a change of the outputs up to 10 ps before it, at the fast corner.
-set_input_delay {*}$div2_side -min 15 $div2_inputs
-set_output_delay {*}$div2_side -min 10 $div2_outputs
+set_output_delay {*}$div2_side -min 0 $div2_outputs
 
 # Scan ports
 set scan_side [at_mean_arrival clk_sys]
