@@ -224,10 +224,14 @@ signoff-quick:
 # level, one at a time, then the project's own checks
 .PHONY: signoff
 SIGNOFF_CORES ?= 12
+# Both levels and the checks run whatever the verdict of each, and the
+# target fails if any of them did.
 signoff: port-gds port-views xc-gds
-	signoff run signoff/orewa_port.toml --record -j $(SIGNOFF_CORES)
-	signoff run signoff/orewa_xc.toml --record -j $(SIGNOFF_CORES)
-	$(MAKE) -k checks
+	status=0; \
+	signoff run signoff/orewa_port.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/orewa_xc.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # Picture of the placed partition, and its congestion in the log
 OPENROAD ?= openroad

@@ -17,6 +17,19 @@ proc eco_misses {} {
   list [regexp -all {VIOLATED} $limits] $setup_slack $hold_slack
 }
 
+# Port buffers stay
+# A routed repair may take out the buffer between an input port and its
+# logic, which sign-off's electrical check bars.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 extract_parasitics -ext_model_file $rules
 lassign [eco_misses] limits setup hold
 puts [format "eco: before: %d limit violations, worst setup %.1f ps, worst hold %.1f ps" $limits $setup $hold]
