@@ -256,6 +256,7 @@ CI_TARGETS := port-ci signoff-quick
 -include tools/checks.mk
 -include tools/congestion.mk
 -include tools/hold.mk
+-include flow/handoff.mk
 CI_TARGETS += xc-congestion-case
 
 # CI: the partition's flow and checks, and the top's

@@ -1,67 +1,389 @@
 Orewa-XC integration notes
 ==========================
 
-These notes are for the chip team that places ``orewa_xc`` in the OTN
-switch chip. The ports and registers are specified in "Orewa-XC
-interface", and the design in "Orewa-XC plan".
-
-Clocks and pulses
------------------
-
-The chip delivers ``clk_sys`` at 1.125 GHz on the west edge. The block
-divides ``div2`` (562.5 MHz) and ``div4`` (281.25 MHz) from it itself, and
-the fabric and the mappers must run on the same phase, which the chip's
-``div_align_pulse`` sets. Send one ``div_align_pulse`` before the first
-release of ``sys_rst_n``; until then the divided clocks have no defined
-phase. A later pulse that finds the dividers aligned changes nothing, and
-one that moves them only lengthens a ``div4`` cycle, never shortens one.
-``mframe_pulse`` phases the chip slot counter. Both pulses are ``clk_sys``
-inputs with a 355 ps budget and must be at least one ``clk_sys`` cycle wide.
-
-Each framer clock ``rx_clk_<p>`` is asynchronous to everything and enters
-on the south edge under its partition. In scan shift (``test_mode`` = 1,
-``scan_en`` = 1) every flop runs on ``clk_sys`` at 200 MHz: the divider
-muxes pass ``clk_sys`` and each partition's rx clock mux passes its
-``clk_sys`` pin.
-
-Resets
-------
-
-``sys_rst_n``, ``s_axi_aresetn`` and ``rx_rst_n_<p>`` are active low,
-asserted asynchronously and released through synchronizers in the block.
-The core reset needs at least 8 ``div2`` cycles with every clock running,
-``rx_rst_n_<p>`` at least 4 ``rx_clk`` cycles and ``s_axi_aresetn`` at least 4
-``div2`` cycles. A core reset alone never moves the dividers and never cuts
-an AXI4-Lite transfer short: an accepted transfer completes with SLVERR.
-
-Floorplan and pins
-------------------
-
-The top is 490.0 x 190.1 um. The four partitions stand along the south
-edge, and each port's ``rx_*`` and ``tx_*`` pins lie on the south edge
-directly under its partition, on M3 and M5. AXI4-Lite, ``clk_sys``, the
-resets, the pulses and the test pins are on the west edge. The 60 x 60 um
-keep-out at the north-east corner (the fuse bank and process monitor) has
-no cells and no routing or grid below M6. Signals use M1 to M7; the grid's
-M7 straps cover the die for the chip's grid to meet.
+``orewa_xc`` is the time-slot cross-connect of one 400G group. It is a
+490.0 x 190.08 um block with four copies of the port partition
+``orewa_port`` along its south edge, and the chip places it once per group.
+These notes give what the chip team needs to place, connect and time it.
+The ports and registers are specified in "Orewa-XC interface", and the
+design in "Orewa-XC plan".
 
 Views
 -----
 
-``make signoff`` leaves the hand-off views in ``build/orewa_xc`` and
-``build/orewa_port``: GDS (the fakeram and fakeregfile macros have no
-layout and are empty cells), netlists and SPEF of both levels, the
-partition's LEF abstract and Liberty for each corner, and the SDC of each
-mode in ``constraints/``. The top's own abstract and timing views are not
-yet written.
-The SDC sources ``/opt/signoff/sdc.tcl`` for its port budgets, which count
-from the mean clock arrival at the port registers.
+``make handoff`` collects the views of both levels in
+``build/handoff/orewa_xc`` and ``build/handoff/orewa_port``. It needs the
+routed layout of each level and a whole sign-off run on it, and it refuses
+parasitics from a sign-off run on another layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - make target
+     - run
+     - source
+   * - GDS
+     - ``LEVEL.gds``
+     - ``port-gds``, ``xc-gds``
+     - the closing whole run
+     - the routed DEF with the kit's cell layouts, and at the top the
+       partition's own GDS
+   * - abstract LEF
+     - ``LEVEL.lef``
+     - ``port-views``, ``xc-own-views``
+     - the closing whole run
+     - the final database
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``port-views``, ``xc-own-views``
+     - the closing whole run
+     - the final database in ``func``, one corner in each session
+   * - netlist
+     - ``LEVEL.v``
+     - ``port-final``, ``xc-final``
+     - the closing whole run
+     - the final stage, without fill and tap cells
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``signoff``
+     - the closing whole run
+     - sign-off's own extraction
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``handoff``
+     - the closing whole run
+     - the constraints of each mode, resolved on the final layout
+
+The kit has no layout for the ``fakeram7_256x256``, ``fakeram7_128x64`` and
+``fakeregfile_128x64`` macros, so they stand in the GDS as empty cells, and
+every figure that rests on their typical-only views is an estimate.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. They come from sign-off's extraction, which also
+timed the sign-off runs. The Liberty models were characterized on the
+flow's own extraction from its final stage. On one buffer net of run S3
+sign-off's extraction read about 20% more.
+
+The Liberty models are written for ``func``, each in a session with only
+its own corner loaded, because a model written with several corners loaded
+takes the slow clock-to-output at every corner. ``make handoff`` checks that
+the clock-to-output arcs get faster from SS to TT to FF. The constraints
+behind the models have no ``set_driving_cell``, because the model would
+otherwise count the port driver into every arc. The models leave out
+exceptions given with ``-through`` or ``-to``, so they may be tighter than
+the block.
+
+The top's abstract blocks M1 to M7 over the whole die and keeps its pins
+and the M7 supply straps. Below M6 it leaves the keep-out open for the
+chip's own cells. The partition's abstract leaves M6 open between its
+supply straps, because the top runs its east-west buses there.
+
+Clocks and pulses
+-----------------
+
+The chip drives ``clk_sys`` from its PLL, at 1.125 GHz in ``func`` and at
+200 MHz in ``shift``. The block divides ``div2`` and ``div4`` from it
+itself, and the fabric and the mappers run on the same phase, which the
+chip's ``div_align_pulse`` sets. Each ``rx_clk_<p>`` comes from the framer
+of port p and is asynchronous to everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge and layer
+     - source
+     - period
+   * - ``clk_sys``
+     - west, M6, y = 75.92 um
+     - chip PLL
+     - 888.9 ps in ``func``, 5.0 ns in ``shift``
+   * - ``rx_clk_<p>``
+     - south, under partition p
+     - framer of port p
+     - 1221.3 ps (818.7 MHz + 100 ppm)
+
+Both pulses are sampled at a rising edge of ``clk_sys``, and only their
+rising edge counts. The phase that each pulse sets is given in
+"Orewa-XC interface", Pulse timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse
+     - width
+     - arrival after the ``clk_sys`` edge
+     - effect
+   * - ``mframe_pulse``
+     - at least one ``clk_sys`` cycle
+     - 0 to 355 ps
+     - the chip slot counter holds 0 at the next ``div4`` edge (2 to 5
+       ``clk_sys`` edges later)
+   * - ``div_align_pulse``
+     - at least one ``clk_sys`` cycle, low in the cycle before
+     - 0 to 355 ps
+     - the aligned ``div4`` rising edge falls on the fourth ``clk_sys``
+       edge after the sampling edge
+
+Insertion delay is the arrival of the rising edge from the ``clk_sys`` pin
+(for ``rx_clk`` from its own pin), at SS in ``func`` with extracted
+parasitics and without OCV. The figures below are from the layout of run
+S3 and its checks (run C1, in the table of runs) and are to be updated
+with the closing whole run. The arrivals at the partition pins were read
+on the same layout with sign-off's SS parasitics and give the early and the
+late arrival over all four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - at the partition pins
+     - top sinks (C1)
+     - partition sinks, flat (C1)
+     - partition alone, from its pins (C1)
+     - limit
+   * - ``clk_sys``
+     - 412 to 449 ps
+     - 133 to 586 ps
+     - 556 to 579 ps
+     - 152 to 156 ps
+     - 350 ps top, 600 ps partition
+   * - ``div2``
+     - 412 to 442 ps
+     - 529 to 593 ps
+     - 574 to 590 ps
+     - 147 to 152 ps
+     - 420 ps
+   * - ``div4``
+     - 408 to 437 ps
+     - 566 ps
+     - 569 to 589 ps
+     - 150 to 158 ps
+     - 715 ps
+   * - ``rx_clk_<p>``
+     - 0.4 ps
+     - none
+     - 136 to 143 ps
+     - 147 to 154 ps
+     - 350 ps
+
+The ``clk_sys`` and ``div2`` limits are not met in run S3. The ``clk_sys``
+trunk from the west pin to the band and the divider with its mux take about
+320 ps before the ``div2`` tree starts. The partitions were hardened for
+their three clock pins arriving within 10 ps of each other, and partition
+3's arrive up to 22 ps apart, which the six-pair report shows as a ``div2``
+to ``clk_sys`` hold miss inside that partition.
+
+Ports and budgets
+-----------------
+
+Every budget counts from the mean arrival of its clock at the registers
+behind the ports, so a tree's insertion delay neither helps nor hurts it.
+The minimum delays are 0 except on the partition's north ``div2`` ports.
+Their inputs change no sooner than 15 ps after the edge and their outputs
+may change up to 10 ps before it, as the top's registers give them at FF.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of ``orewa_xc``
+     - edge and layers
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``rx_data_<p>``, ``rx_slot_<p>``, ``rx_frame_<p>``, ``rx_fail_<p>``
+     - south, under partition p, M3 and M5
+     - ``rx_clk_<p>``
+     - input 540 ps
+     - input 540 ps
+   * - ``tx_data_<p>``, ``tx_pair_<p>``, ``tx_valid_<p>``
+     - south, under partition p, M3 and M5
+     - ``div4``
+     - output 1600 ps
+     - output 1600 ps
+   * - ``s_axi_*``
+     - west, M4 and M6
+     - ``div2``
+     - input and output 970 ps
+     - input and output 970 ps
+   * - ``mframe_pulse``, ``div_align_pulse``
+     - west, M4 and M6
+     - ``clk_sys``
+     - input 355 ps
+     - input 355 ps
+   * - ``scan_in``, ``scan_out``
+     - west, M4 and M6
+     - ``clk_sys``
+     - input and output 200 ps
+     - input and output 2000 ps
+   * - ``sys_rst_n``, ``s_axi_aresetn``, ``rx_rst_n_<p>``
+     - west, and south for ``rx_rst_n_<p>``
+     - none
+     - assertion within 888.9 ps of every synchronizer, no hold check
+     - as ``func``
+   * - ``test_mode``, ``scan_en``
+     - west
+     - none
+     - held at 0
+     - held at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of ``orewa_port``
+     - edge and layers
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``rx_data``, ``rx_slot``, ``rx_frame``, ``rx_fail``
+     - south, west part, M3 and M5
+     - ``rx_clk``
+     - input 540 ps
+     - input 2500 ps
+   * - ``tx_data``, ``tx_pair``, ``tx_valid``
+     - south, east part, M3 and M5
+     - ``div4``
+     - output 1600 ps
+     - output 2500 ps
+   * - ``ctl_slot``, ``ctl_commit``, ``egr_*``, ``cfg_valid``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - north, M5
+     - ``div2``
+     - input 888.9 ps
+     - input 2500 ps
+   * - ``ing_*``, ``cfg_ack``, ``cfg_rdata``
+     - north, M5
+     - ``div2``
+     - output 888.9 ps
+     - output 2500 ps
+   * - ``scan_in``, ``scan_out``
+     - north, M5
+     - ``clk_sys``
+     - input and output 444.5 ps
+     - input and output 2500 ps
+
+The top's budgets are the chip's. The 540 ps at the ``rx_*`` pins is the
+framer's output time and the wire to the block, the 1600 ps at the
+``tx_*`` pins the wire to the mappers and their setup, and the 970 ps at
+``s_axi_*`` the long way to the fabric. The 355 ps on the pulses is the
+time of the chip's pulse registers and their wire. The 200 ps on the scan
+pins in ``func`` only keeps the wire from the west edge to the far
+partition short, since the chains stand still there. The partition's north
+ports keep half of their clock's period inside the partition and leave the
+other half to the top.
+
+In the constraints of the repository the mean arrival is found by
+sign-off's helper, which the hand-off SDC does not need. ``make handoff``
+reads each mode's constraints on the final layout with sign-off's SS
+parasitics, where the budgets bind, and writes them out. Each budget then
+names as its ``-reference_pin`` the clock pin of the register whose arrival
+stood nearest the mean arrival of that clock's registers. The ``rx_*``
+budgets of the top name none, because every ``rx_clk`` register stands
+inside a partition, so they count from the edge at the ``rx_clk_<p>`` pin.
+A fresh session then reads the written file alone. It must time the layout
+exactly as the constraints did at SS, and at FF within 30 ps, because there
+the constraints would pick their own reference registers. On the layout of
+run S3 the ports moved by at most 7.2 ps at FF. The hand-off SDC names the
+leaf pins of the hand-off netlist, so it serves only with the netlist and
+SPEF of the same run.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through
+synchronizers in the block, and the clocks that it clears must run while
+it is asserted. At power-up the chip sends one ``div_align_pulse`` while
+``sys_rst_n`` is asserted, and then releases ``sys_rst_n``. Software then
+waits until ``COMMIT`` bit 2 is clear before it writes the map, the
+override table and the service masks. The AXI4-Lite port takes no transfer
+until 7 to 11 ``div2`` cycles (12.4 to 19.6 ns) after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``sys_rst_n``
+     - 8 ``div2`` cycles (14.3 ns)
+     - everything on ``clk_sys``, ``div2`` and ``div4`` but the dividers,
+       and the write count and framing of every port
+   * - ``rx_rst_n_<p>``
+     - 4 ``rx_clk`` cycles (4.9 ns)
+     - the writes and framing of port p
+   * - ``s_axi_aresetn``
+     - 4 ``div2`` cycles (7.2 ns)
+     - the AXI4-Lite handshake and response state
+
+A core reset never moves the dividers, and an AXI4-Lite transfer that was
+accepted before it completes with SLVERR. ``rx_clk_<p>`` must run during a
+core reset too, because the write count of each port is cleared on it.
+"Orewa-XC interface", Reset behaviour at the ports, gives the rest.
 
 Test
 ----
 
-Scan uses ``scan_in`` and ``scan_out`` bits 0 to 23 for the top's own
-chains and bits 24 + 8p + c for chain c of partition p, each of at most 600
-flops. SDFH flops have only an inverted output, so a chain inverts its data
-an odd or even number of times; the stitching report gives each chain's
-length and inversion.
+Scan shift runs with ``test_mode`` and ``scan_en`` both at 1 and
+``clk_sys`` at 200 MHz, and every flop then shifts on ``clk_sys``. In
+``func`` both pins are held at 0. There is no capture mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - length
+   * - 24 chains of the top's own flops
+     - 0 to 23
+     - at most 600 flops
+   * - chain c of partition p (8 in each)
+     - 24 + 8p + c
+     - at most 600 flops
+
+The ``SDFH`` scan flops have only an inverted output, so a bit arrives
+inverted once for every flop that it passed. The stitching step writes the
+order of every chain (chain, position, instance, clock) beside each level's
+layout as ``scan_chains.tsv``.
+
+Power and floorplan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at TT (workload)
+     - static IR drop
+     - share of the 3% limit
+   * - ``orewa_port``, each
+     - 22.6 mW (run S4)
+     - 0.46% (run S4)
+     - 1%
+   * - ``orewa_xc`` with its partitions
+     - 242.7 mW (run S3)
+     - 1.88% (run S3)
+     - 2%
+
+The power figures rest on the typical-only macro views and are estimates.
+The drops of the two levels add, so a partition cell sees 2.34% in all.
+The top's supply pins are M7 straps 0.544 um wide at a 10.8 um pitch over
+the whole die, which the chip's grid meets from above.
+
+The keep-out is the 60 x 60 um square at the north-east corner (x = 430.0
+to 490.0 um, y = 130.08 to 190.08 um). It covers the chip's fuse bank and
+process monitor and holds no cells of the block and no routing or grid
+below M6. The top routes signals on M2 to M7 and the partitions on M2 to
+M5, with M1 for cell pins only. The north and east edges carry no pins.
+
+Timing across the hierarchy
+---------------------------
+
+Each level's sign-off times the top with the partition's Liberty, so the
+paths inside a partition as the top clocks it are timed only flat. The
+project's six-pair report (``make checks-pairs``) gives the worst setup
+and hold of each directed pair among ``clk_sys``, ``div2`` and ``div4``,
+per mode and corner, flat across the hierarchy.

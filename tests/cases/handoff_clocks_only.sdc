@@ -1,0 +1,9 @@
+# orewa_port, func: clocks and modes without the port budgets
+create_clock -name clk_sys -period 888.9 [get_ports clk_sys]
+create_clock -name div2 -period 1777.8 [get_ports clk_div2]
+create_clock -name div4 -period 3555.6 [get_ports clk_div4]
+create_clock -name rx_clk -period 1221.3 [get_ports rx_clk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold 8 [all_clocks]
