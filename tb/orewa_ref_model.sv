@@ -224,15 +224,13 @@ package orewa_ref_model;
   endfunction
 
   function automatic int pacer_lanes(longint cycle, int slot, longint phase);
-    longint first;
-    longint last;
-    int lanes = 0;
-    first = pacer_count(cycle - NUM_SLOTS, phase);
-    last = pacer_count(cycle, phase);
-    for (longint i = first; i < last; i++) begin
-      if (i % NUM_SLOTS == slot) lanes++;
-    end
-    return lanes;
+    return int'(words_of_slot(pacer_count(cycle, phase), slot) -
+                words_of_slot(pacer_count(cycle - NUM_SLOTS, phase), slot));
+  endfunction
+
+  // Words 0 to count - 1 that belong to the slot
+  function automatic longint words_of_slot(longint count, int slot);
+    return (count > slot) ? (count - slot - 1) / NUM_SLOTS + 1 : 0;
   endfunction
 
   // Over any run of consecutive visits of one slot the pacer gives the

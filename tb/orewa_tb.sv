@@ -219,6 +219,8 @@ module orewa_tb;
   real boundary_time[$];
   bit mframe_on = 0;
   longint mframe_div4_base = 0;
+  int mframe_early_left = 0;
+  int mframe_early_step = 0;
 
   always @(posedge clk_sys) begin
     edge_count <= edge_count + 1;
@@ -249,6 +251,10 @@ module orewa_tb;
     // multiframe pulse every 40 div4 cycles at the chosen clk_sys phase
     if (div4_next && mframe_on && ((div4_count + 1 - mframe_div4_base) % 40 == 0)) begin
       mframe_edge = upcoming + mframe_phase;
+      if (mframe_early_left > 0) begin
+        mframe_div4_base -= mframe_early_step;
+        mframe_early_left--;
+      end
     end
     mframe_pulse = (mframe_edge == upcoming);
     if (mframe_pulse) slot0_edge = upcoming + MFRAME_SLOT0_DELAY[(upcoming - last_div4) % 4];
@@ -333,6 +339,9 @@ module orewa_tb;
   logic [3:0] fail_force = '0;
   int fail_words [4] = '{0, 0, 0, 0};
   int skip_at [4] = '{-1, -1, -1, -1};
+  int wrong_at [4] = '{-1, -1, -1, -1};
+  int frame_at [4] = '{-1, -1, -1, -1};
+  logic [3:0] frames_off = '0;
   int framer_slot [4] = '{0, 0, 0, 0};
   int framer_seq [4] = '{0, 0, 0, 0};
   logic [3:0] framer_started = '0;
@@ -365,10 +374,20 @@ module orewa_tb;
         slot++;
         unframed[p] = 1'b1;
       end
-      if (unframed[p] && slot == 0 && release_words[p] >= 5) unframed[p] = 1'b0;
+      if (unframed[p] && slot == 0 && release_words[p] >= 5 && !frames_off[p]) unframed[p] = 1'b0;
       rx_data[p] = make_lane(p, slot, seq);
       rx_slot[p] = 7'(slot);
-      rx_frame[p] = (slot == 0);
+      if (wrong_at[p] == slot) begin
+        wrong_at[p] = -1;
+        rx_slot[p] = 7'((slot + 2) % NUM_SLOTS);
+        unframed[p] = 1'b1;
+      end
+      rx_frame[p] = (slot == 0) && !frames_off[p];
+      if (frame_at[p] == slot) begin
+        frame_at[p] = -1;
+        rx_frame[p] = 1'b1;
+        unframed[p] = 1'b1;
+      end
       rx_fail[p] = fail_force[p] || (fail_words[p] > 0);
       if (fail_words[p] > 0) fail_words[p]--;
 
@@ -697,10 +716,14 @@ module orewa_tb;
   endtask
 
   // Signal fail and its protection events
-  task automatic start_fail(int p, int words = 0);
+  task automatic start_fail(int p, int words = 0, int slot = -1);
     disturbance item;
-    @(negedge rx_clk[p]);
-    #(DRIVE_DELAY_NS);
+    if (slot >= 0) begin
+      wait (framer_slot[p] == slot);
+    end else begin
+      @(negedge rx_clk[p]);
+      #(DRIVE_DELAY_NS);
+    end
     if (words > 0) fail_words[p] = words;
     else fail_force[p] = 1'b1;
 
@@ -1067,6 +1090,7 @@ module orewa_tb;
     end
     if (!check_on || now < check_from) return;
     port_states(now);
+    if (!in_hit()) pair_check();
 
     // events that may have switched by now, and those that must have
     for (int kind = 0; kind < 3; kind++) begin
@@ -1139,6 +1163,7 @@ module orewa_tb;
         end
         track(q, s, chosen[q][s]);
       end
+      pacer_fit(q);
     end
     if (measure_left > 0) measure_left--;
   endtask
@@ -1192,6 +1217,160 @@ module orewa_tb;
     end
   endfunction
 
+  // Words that must never leave as traffic, and whether a later word of the
+  // same slot has been seen, so that each check is known to have looked
+  localparam int BANNED_LIMIT = 16;
+  int banned_port [BANNED_LIMIT];
+  int banned_slot [BANNED_LIMIT];
+  int banned_seq [BANNED_LIMIT];
+  bit banned_passed [BANNED_LIMIT];
+  int banned_total = 0;
+
+  function automatic void ban_word(int p, int n, int seq);
+    if (banned_total >= BANNED_LIMIT) begin
+      fail("too many banned words");
+      return;
+    end
+    banned_port[banned_total] = p;
+    banned_slot[banned_total] = n;
+    banned_seq[banned_total] = seq;
+    banned_passed[banned_total] = 0;
+    banned_total++;
+  endfunction
+
+  function automatic void banned_check(int q, int s);
+    for (int i = 0; i < banned_total; i++) begin
+      if (obs_port[q][s] != banned_port[i] || obs_slot[q][s] != banned_slot[i]) continue;
+      if (banned_seq[i] >= obs_seq[q][s] && banned_seq[i] < obs_seq[q][s] + obs_lanes[q][s]) begin
+        fail($sformatf("port %0d slot %0d: port %0d slot %0d seq %0d left as traffic", q, s, banned_port[i],
+                       banned_slot[i], banned_seq[i]));
+      end
+      if (obs_seq[q][s] > banned_seq[i]) banned_passed[i] = 1;
+    end
+  endfunction
+
+  // At 40 contexts slots 2m and 2m + 1 of a port are read together, so in
+  // one slot cycle they carry the same multiframe and the same lane count
+  int pair_seq [4][80];
+  int pair_lanes [4][80];
+  longint pairs_compared = 0;
+
+  function automatic void pair_check();
+    int p;
+    int n;
+    if (ALIGN_CONTEXTS != NUM_SLOTS / 2) return;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int j = 0; j < NUM_SLOTS; j++) pair_seq[i][j] = -1;
+    end
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (obs_kind[q][s] != OBS_TRAFFIC) continue;
+        p = obs_port[q][s];
+        n = obs_slot[q][s];
+        pair_seq[p][n] = obs_seq[q][s];
+        pair_lanes[p][n] = obs_lanes[q][s];
+      end
+    end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int m = 0; m < NUM_SLOTS; m += 2) begin
+        if (pair_seq[i][m] < 0 || pair_seq[i][m + 1] < 0) continue;
+        pairs_compared++;
+        if (pair_seq[i][m] != pair_seq[i][m + 1] || pair_lanes[i][m] != pair_lanes[i][m + 1]) begin
+          fail($sformatf("port %0d slots %0d and %0d: seq %0d (%0d lanes) and seq %0d (%0d lanes) in one slot cycle", i, m,
+                         m + 1, pair_seq[i][m], pair_lanes[i][m], pair_seq[i][m + 1], pair_lanes[i][m + 1]));
+        end
+      end
+    end
+  endfunction
+
+  // Exact AIS lanes. The pacer's phase against the bench's div2 count is
+  // not known, so each port keeps the phases that fit every AIS slot seen
+  // since the core reset, and at least one must remain. A phase is a
+  // fraction (0 to 5624) and a word offset k (0 to 79), kept as one mask of
+  // offsets for each fraction that is still possible. The fit runs once a
+  // tx slot cycle, stepping each fraction through the cycle's 80 visits.
+  localparam longint PACER_CYCLE_BASE = 1000;
+  int pacer_fraction [4][PACER_CYCLES];
+  logic [NUM_SLOTS-1:0] pacer_offsets [4][PACER_CYCLES];
+  int pacer_left [4] = '{-1, -1, -1, -1};
+  int pacer_seen [4][80];
+
+  // The fit is costly while few visits are known, so each port fits once a
+  // run, from the first core reset release until the next core reset
+  int pacer_fits_left [4] = '{1, 1, 1, 1};
+
+  function automatic void pacer_fit(int q);
+    longint newest;
+    longint oldest;
+    longint newest_rest;
+    longint oldest_rest;
+    int extra;
+    int start;
+    int kept;
+    bit any;
+    logic [NUM_SLOTS-1:0] window;
+    logic [NUM_SLOTS-1:0] offsets;
+    longint cycle;
+    cycle = PACER_CYCLE_BASE + cycle_div2;
+    any = 0;
+    for (int s = 0; s < NUM_SLOTS; s++) any |= (pacer_seen[q][s] != 0);
+    if (!any || (pacer_left[q] < 0 && pacer_fits_left[q] == 0)) begin
+      for (int s = 0; s < NUM_SLOTS; s++) pacer_seen[q][s] = 0;
+      return;
+    end
+    if (pacer_left[q] < 0) begin
+      pacer_fits_left[q]--;
+      for (int fraction = 0; fraction < PACER_CYCLES; fraction++) begin
+        pacer_fraction[q][fraction] = fraction;
+        pacer_offsets[q][fraction] = '1;
+      end
+      pacer_left[q] = int'(PACER_CYCLES);
+    end
+
+    // with k words more, slot s sits at position start + k among the words
+    // of the last 80 cycles, and positions below extra are counted twice
+    kept = 0;
+    for (int i = 0; i < pacer_left[q]; i++) begin
+      newest = pacer_count(cycle, pacer_fraction[q][i]);
+      oldest = pacer_count(cycle - NUM_SLOTS, pacer_fraction[q][i]);
+      newest_rest = (cycle * PACER_WORDS + pacer_fraction[q][i]) % PACER_CYCLES;
+      oldest_rest = ((cycle - NUM_SLOTS) * PACER_WORDS + pacer_fraction[q][i]) % PACER_CYCLES;
+      offsets = pacer_offsets[q][i];
+      for (int s = 0; s < NUM_SLOTS && offsets != '0; s++) begin
+        if (pacer_seen[q][s] != 0) begin
+          extra = int'(newest - oldest) - NUM_SLOTS;
+          start = int'((newest - 1 - s) % NUM_SLOTS);
+          window = (NUM_SLOTS'(1) << extra) - 1;
+          window = (window << ((NUM_SLOTS - start) % NUM_SLOTS)) | (window >> (start == 0 ? NUM_SLOTS : start));
+          offsets &= (pacer_seen[q][s] == 2) ? window : ~window;
+        end
+        newest++;
+        newest_rest += PACER_WORDS - PACER_CYCLES;
+        if (newest_rest >= PACER_CYCLES) begin
+          newest++;
+          newest_rest -= PACER_CYCLES;
+        end
+        oldest++;
+        oldest_rest += PACER_WORDS - PACER_CYCLES;
+        if (oldest_rest >= PACER_CYCLES) begin
+          oldest++;
+          oldest_rest -= PACER_CYCLES;
+        end
+      end
+      if (offsets != '0) begin
+        pacer_fraction[q][kept] = pacer_fraction[q][i];
+        pacer_offsets[q][kept] = offsets;
+        kept++;
+      end
+    end
+    pacer_left[q] = kept;
+    if (kept == 0) begin
+      fail($sformatf("port %0d: AIS lanes in the tx cycle at div2 %0d fit no phase of the nominal pacer", q, cycle_div2));
+      pacer_left[q] = -1;
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) pacer_seen[q][s] = 0;
+  endfunction
+
   // Sequence, latency, lane count and pacer checks on one egress slot
   function automatic void track(int q, int s, egress_expect_t expect_item);
     int lanes;
@@ -1224,6 +1403,7 @@ module orewa_tb;
       // freshness: the time through the switch is 160 + s - n div2 cycles
       // plus a fixed pipeline, and the ring adds up to one slot cycle
       recovery_check(q, s);
+      banned_check(q, s);
       for (int lane = 0; lane < lanes; lane++) begin
         latency = cycle_time + (s / 2) * 4.0 * sys_period - send_time(obs_port[q][s], obs_slot[q][s], obs_seq[q][s] + lane);
         normal = latency - (2 * (s / 2) - obs_slot[q][s]) * 2.0 * sys_period;
@@ -1246,6 +1426,7 @@ module orewa_tb;
       if (lanes < 1 || obs_valid[q][s] == 2'b10) begin
         fail($sformatf("port %0d slot %0d: AIS with valid %b", q, s, obs_valid[q][s]));
       end
+      pacer_seen[q][s] = lanes;
       ais_lanes[q][s][ais_head[q][s]] = lanes;
       ais_head[q][s] = (ais_head[q][s] + 1) % PACER_HISTORY;
       if (ais_count[q][s] < PACER_HISTORY) ais_count[q][s]++;
@@ -1267,7 +1448,9 @@ module orewa_tb;
 
   function automatic void reset_trackers();
     for (int q = 0; q < NUM_PORTS; q++) begin
+      pacer_left[q] = -1;
       for (int s = 0; s < NUM_SLOTS; s++) begin
+        pacer_seen[q][s] = 0;
         track_locked[q][s] = 0;
         track_port[q][s] = -1;
         ais_count[q][s] = 0;
@@ -1394,6 +1577,18 @@ module orewa_tb;
     end
   endtask
 
+  // Every ingress slot leaves on its own port and slot
+  task automatic program_straight_map();
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      for (int q = 0; q < NUM_PORTS; q++) shadow.connect(t, q, t, q, t);
+      write_row(t);
+    end
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      shadow.mask[q] = '1;
+      write_mask(q);
+    end
+  endtask
+
   task automatic settle(int cycles);
     tx_cycles(cycles);
   endtask
@@ -1408,7 +1603,10 @@ module orewa_tb;
     program_full_map();
     request_commit("full map");
     wait_commit_done();
-    for (int p = 0; p < NUM_PORTS; p++) read_ok(port_reg(p, 7), dropped[p]);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_ok(port_reg(p, 7), dropped[p]);
+      dropped_check(p, 16'd0, dropped[p][15:0]);
+    end
     settle(5);
     measure(24);
 
@@ -1580,6 +1778,22 @@ module orewa_tb;
     wait_commit_done();
     settle(3);
     read_expect(port_reg(1, 4), shadow.mask[1][63:32]);
+
+    // each active mask word after a commit of uneven masks
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      shadow.mask[q][5 + 7 * q] = 1'b0;
+      shadow.mask[q][40 + q] = 1'b0;
+      shadow.mask[q][70 + q] = 1'b0;
+      write_mask(q);
+    end
+    request_commit("uneven masks");
+    wait_commit_done();
+    settle(3);
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      read_expect(port_reg(q, 3), shadow.mask[q][31:0]);
+      read_expect(port_reg(q, 4), shadow.mask[q][63:32]);
+      read_expect(port_reg(q, 5), {16'h0, shadow.mask[q][79:64]});
+    end
   endtask
 
   // R3, override priority, switch latency and a short failure
@@ -1663,7 +1877,9 @@ module orewa_tb;
     read_ok(port_reg(3, 7), dropped);
     for (int phase = 0; phase < 3; phase++) begin
       int p;
+      logic [31:0] before_reset;
       p = phase;
+      read_ok(port_reg(p, 7), before_reset);
       wait (framer_slot[p] == 1 + 38 * phase);
       @(negedge rx_clk[p]);
       #(DRIVE_DELAY_NS);
@@ -1681,11 +1897,15 @@ module orewa_tb;
       settle(6);
       read_expect(port_reg(p, 9), 32'h2, 32'h0000_FFFF);
       read_expect(port_reg(p, 6), 32'h2, 32'h0000_0003);
+      read_ok(port_reg(p, 7), data);
+      dropped_check(p, before_reset[15:0], data[15:0]);
     end
 
     // port reset at its minimum length in each rx_clk cycle around the
     // frame marker, while the slot 0 count crosses to the read side
     for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] before_reset;
+      read_ok(port_reg(0, 7), before_reset);
       wait (framer_slot[0] == (78 + phase) % 80);
       @(negedge rx_clk[0]);
       #(DRIVE_DELAY_NS);
@@ -1700,6 +1920,8 @@ module orewa_tb;
       item.stop = $realtime;
       disturbances.push_back(item);
       settle(5);
+      read_ok(port_reg(0, 7), data);
+      dropped_check(0, before_reset[15:0], data[15:0]);
     end
     read_expect(port_reg(0, 9), 32'h6, 32'h0000_FFFF);
 
@@ -1716,7 +1938,8 @@ module orewa_tb;
     settle(6);
     read_expect(port_reg(3, 8), 32'h1, 32'h0000_FFFF);
     read_expect(port_reg(3, 9), 32'h2, 32'h0000_FFFF);
-    read_expect(port_reg(3, 7), dropped, 32'h0000_FFFF);
+    read_ok(port_reg(3, 7), data);
+    dropped_check(3, dropped[15:0], data[15:0]);
 
     // one skipped slot number on each of ports 0 to 2 in one multiframe
     for (int p = 0; p < 3; p++) skip_at[p] = 12 + 25 * p;
@@ -1734,6 +1957,197 @@ module orewa_tb;
     read_expect(port_reg(0, 9), 32'h7, 32'h0000_FFFF);
     read_expect(port_reg(1, 9), 32'h3, 32'h0000_FFFF);
     read_expect(port_reg(2, 9), 32'h3, 32'h0000_FFFF);
+
+    pair_disturbances();
+    misplaced_frame();
+    error_counts();
+  endtask
+
+  // Status counters of port p: DROPPED, SEQ_ERRORS, REALIGNS
+  task automatic read_counters(int p, output logic [15:0] counters [3]);
+    logic [31:0] data;
+    for (int i = 0; i < 3; i++) begin
+      read_ok(port_reg(p, 7 + i), data);
+      counters[i] = data[15:0];
+    end
+  endtask
+
+  // PORT_STATUS of port p over about 200 ns: aligned throughout, and the
+  // extended fail level seen at least once
+  task automatic watch_fail_status(int p);
+    logic [31:0] data;
+    bit fail_seen;
+    fail_seen = 0;
+    repeat (12) begin
+      read_ok(port_reg(p, 6), data);
+      if (data[1] !== 1'b1) fail($sformatf("port %0d: PORT_STATUS 0x%08h, not aligned during one failed word", p, data));
+      if (data[0] === 1'b1) fail_seen = 1;
+    end
+    if (!fail_seen) fail($sformatf("port %0d: PORT_STATUS never showed the fail level of one failed word", p));
+  endtask
+
+  // One slot of a context pair disturbed, its partner not
+  task automatic pair_disturbances();
+    logic [15:0] start_counts [3];
+    logic [15:0] end_counts [3];
+    int seq;
+    int first_ban;
+
+    program_straight_map();
+    request_commit("straight map");
+    wait_commit_done();
+    settle(3);
+    first_ban = banned_total;
+
+    // one failed word on even slot 20: its odd partner of the same
+    // multiframe is read in the same pair and leaves as AIS too
+    read_counters(0, start_counts);
+    seq = framer_seq[0] + (framer_slot[0] > 20 ? 1 : 0);
+    start_fail(0, 1, 20);
+    ban_word(0, 20, seq);
+    ban_word(0, 21, seq);
+    watch_fail_status(0);
+    settle(5);
+
+    // one failed word on odd slot 41 takes its even partner along
+    seq = framer_seq[0] + (framer_slot[0] > 41 ? 1 : 0);
+    start_fail(0, 1, 41);
+    ban_word(0, 40, seq);
+    ban_word(0, 41, seq);
+    watch_fail_status(0);
+    settle(5);
+    read_counters(0, end_counts);
+    if (end_counts != start_counts) fail($sformatf("port 0: counters %0d %0d %0d after two failed words, %0d %0d %0d before",
+                                                   end_counts[0], end_counts[1], end_counts[2], start_counts[0],
+                                                   start_counts[1], start_counts[2]));
+    read_expect(port_reg(0, 6), 32'h2, 32'h0000_0003);
+
+    // a wrong slot number on odd slot 45 ends framing, and its even
+    // partner, written just before, is never read as traffic
+    wait (framer_slot[0] == 44);
+    seq = framer_seq[0];
+    wrong_at[0] = 45;
+    wait (wrong_at[0] == -1);
+    add_sequence_error(0);
+    ban_word(0, 44, seq);
+    ban_word(0, 45, seq);
+    settle(6);
+    read_counters(0, end_counts);
+    if (end_counts[1] != start_counts[1] + 16'd1) fail($sformatf("port 0: SEQ_ERRORS %0d after one wrong slot number, %0d before",
+                                                             end_counts[1], start_counts[1]));
+    if (end_counts[2] != start_counts[2] + 16'd1) fail($sformatf("port 0: REALIGNS %0d after one wrong slot number, %0d before",
+                                                             end_counts[2], start_counts[2]));
+    dropped_check(0, start_counts[0], end_counts[0]);
+    read_expect(port_reg(0, 6), 32'h2, 32'h0000_0003);
+
+    // every banned word was looked for: a later word of its slot has left
+    for (int i = first_ban; i < banned_total; i++) begin
+      if (!banned_passed[i]) fail($sformatf("port %0d slot %0d: no word after seq %0d seen", banned_port[i],
+                                            banned_slot[i], banned_seq[i]));
+    end
+  endtask
+
+  // A sequence error ends framing, for the checker: words from two
+  // multiframes before it may turn to AIS
+  function automatic void add_sequence_error(int p);
+    disturbance item;
+    item = new();
+    item.port = p;
+    item.kind = 2;
+    item.start = $realtime - 2.0 * NUM_SLOTS * rx_period[p];
+    item.stop = $realtime;
+    disturbances.push_back(item);
+  endfunction
+
+  // DROPPED grows by at most one word a slot at an alignment, and by pairs
+  // at 40 contexts
+  function automatic void dropped_check(int p, logic [15:0] first, logic [15:0] last);
+    if (last < first || last - first > 16'(NUM_SLOTS) ||
+        (ALIGN_CONTEXTS == NUM_SLOTS / 2 && (last - first) % 2 != 0)) begin
+      fail($sformatf("port %0d: DROPPED went from %0d to %0d at one alignment", p, first, last));
+    end
+  endfunction
+
+  // A frame marker on a slot other than 0 is a loss of alignment
+  task automatic misplaced_frame();
+    logic [15:0] start_counts [3];
+    logic [15:0] end_counts [3];
+    read_counters(0, start_counts);
+    frame_at[0] = 7;
+    wait (frame_at[0] == -1);
+    add_sequence_error(0);
+    settle(6);
+    read_counters(0, end_counts);
+    if (end_counts[1] != start_counts[1] + 16'd1 || end_counts[2] != start_counts[2] + 16'd1) begin
+      fail($sformatf("port 0: SEQ_ERRORS %0d and REALIGNS %0d after a frame marker on slot 7, %0d and %0d before",
+                     end_counts[1], end_counts[2], start_counts[1], start_counts[2]));
+    end
+    dropped_check(0, start_counts[0], end_counts[0]);
+    read_expect(port_reg(0, 6), 32'h2, 32'h0000_0003);
+  endtask
+
+  // Error counts between alignments. With frame markers held back, the
+  // write side takes framing at one chosen slot 0 and loses it again at a
+  // wrong slot number k words later. SEQ_ERRORS must then hold the errors
+  // up to that acquisition if the read side aligned in between, and
+  // nothing newer, because the held count changes only when framing is
+  // acquired.
+  task automatic error_counts();
+    logic [15:0] start_counts [3];
+    logic [15:0] last_counts [3];
+    logic [15:0] counts [3];
+    int errors_total;
+    int errors_at_acquire;
+    int wrong_after [8] = '{1, 1, 1, 1, 2, 3, 4, 5};
+    read_counters(0, start_counts);
+    last_counts = start_counts;
+    errors_total = 0;
+
+    // lose framing and keep the port unframed
+    wait (framer_slot[0] == 10);
+    frames_off[0] = 1'b1;
+    wrong_at[0] = 10;
+    wait (wrong_at[0] == -1);
+    add_sequence_error(0);
+    errors_total++;
+
+    // one frame marker, then a wrong slot number k words later
+    foreach (wrong_after[i]) begin
+      wait (framer_slot[0] == 79);
+      frames_off[0] = 1'b0;
+      errors_at_acquire = errors_total;
+      wait (framer_slot[0] == 1);
+      frames_off[0] = 1'b1;
+      wrong_at[0] = wrong_after[i];
+      wait (wrong_at[0] == -1);
+      add_sequence_error(0);
+      errors_total++;
+      div2_edges(10);
+      read_counters(0, counts);
+      note($sformatf("error %0d words after framing: SEQ_ERRORS %0d, REALIGNS %0d", wrong_after[i], counts[1], counts[2]));
+      if (counts[2] == last_counts[2] + 16'd1) begin
+        if (counts[1] != start_counts[1] + 16'(errors_at_acquire)) begin
+          fail($sformatf("port 0: SEQ_ERRORS %0d at an alignment after %0d errors from %0d", counts[1],
+                         errors_at_acquire, start_counts[1]));
+        end
+      end else if (counts[2] == last_counts[2]) begin
+        if (counts[1] != last_counts[1]) fail("port 0: SEQ_ERRORS changed without an alignment");
+      end else begin
+        fail($sformatf("port 0: REALIGNS went from %0d to %0d at one frame marker", last_counts[2], counts[2]));
+      end
+      last_counts = counts;
+    end
+
+    // frame markers again: the next alignment takes every error
+    wait (framer_slot[0] == 79);
+    frames_off[0] = 1'b0;
+    settle(6);
+    read_counters(0, counts);
+    if (counts[1] != start_counts[1] + 16'(errors_total)) begin
+      fail($sformatf("port 0: SEQ_ERRORS %0d after %0d errors from %0d", counts[1], errors_total, start_counts[1]));
+    end
+    if (counts[2] == last_counts[2]) fail("port 0: no alignment after frame markers came back");
+    read_expect(port_reg(0, 6), 32'h2, 32'h0000_0003);
   endtask
 
   // R10, each reset alone, minimum lengths and resets together
@@ -1779,6 +2193,10 @@ module orewa_tb;
     // sys_rst_n alone in mid-traffic, then the map again
     core_reset(SYS_RESET_CYCLES);
     settle(4);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_ok(port_reg(p, 7), data);
+      dropped_check(p, 16'd0, data[15:0]);
+    end
     program_full_map();
     request_commit("full map after core reset");
     wait_commit_done();
@@ -1974,36 +2392,73 @@ module orewa_tb;
     request_commit("full map");
     wait_commit_done();
     settle(3);
-    for (int move = 0; move < 6; move++) begin
+    for (int move = 0; move < 10; move++) begin
+      bit laps;
+      bit must_lap;
+      // the last moves run on a straight map, so that every word read
+      // behind a lapped one shows at the egress ports
+      if (move == 8) begin
+        program_straight_map();
+        request_commit("straight map");
+        wait_commit_done();
+        settle(3);
+      end
       wait (tx_pair[0] == 6'd20);
       // divider counts 0 to 2 load the counter at the same div4 edge, so the
       // first move changes nothing; count 3 loads one div4 cycle later.
       // Pulses 20 and 30 div4 cycles late hold half the slots back by 40
-      // and 60 div2 cycles, longer than the ring holds their oldest words,
-      // so visits skip one or two lapped words and read the words behind.
+      // and 60 div2 cycles. The oldest unread word of a slot that waits G
+      // cycles is 1.455 G - 80 to 1.455 G words old at its visit, so a wait
+      // of 140 cycles or more laps it whatever the framer's phase, and a
+      // shorter one may.
+      laps = (move == 4 || move == 5 || move >= 7);
+      must_lap = (move == 5 || move == 7 || move == 9);
+      if (laps) begin
+        for (int p = 0; p < NUM_PORTS; p++) read_ok(port_reg(p, 7), dropped[p]);
+      end
       case (move)
         0: mframe_phase = 2;
         1: mframe_phase = 3;
         2: mframe_div4_base = mframe_div4_base + 10;
         3: mframe_div4_base = mframe_div4_base - 17;
-        4: begin
-          for (int p = 0; p < NUM_PORTS; p++) read_ok(port_reg(p, 7), dropped[p]);
-          mframe_div4_base = mframe_div4_base + 20;
+        4: mframe_div4_base = mframe_div4_base + 20;
+        5: mframe_div4_base = mframe_div4_base + 30;
+        // two div4 cycles late, the counter goes 0, 1, 2, 3, 0: slot 0 comes
+        // back while its partner's visit is still in flight
+        6: mframe_div4_base = mframe_div4_base + 2;
+        // Three slot cycles of 66 div2 cycles leave slots 66 to 79 unvisited
+        // for 278 cycles, up to about 405 words, so their visits skip three
+        // or four lapped words and read the words behind them.
+        7: begin
+          mframe_early_step = 7;
+          mframe_early_left = 2;
+          mframe_div4_base = mframe_div4_base - 7;
         end
-        default: mframe_div4_base = mframe_div4_base + 30;
+        // one short slot cycle of 46 div2 cycles: slots 46 to 79 wait 126
+        // cycles and may skip one word
+        8: mframe_div4_base = mframe_div4_base - 17;
+        // one of 66: slots 66 to 79 wait 146 cycles and skip one or two
+        default: mframe_div4_base = mframe_div4_base - 7;
       endcase
       if (move > 0) begin
-        hit_until = $realtime + 8.0 * slot_cycle_ns();
+        hit_until = $realtime + (move == 7 ? 12.0 : 8.0) * slot_cycle_ns();
         latency_low = 1.0e9;
         latency_high = -1.0e9;
       end
       note($sformatf("mframe_pulse moved (%0d)", move));
-      settle(10);
-      if (move == 4) begin
+      settle(move == 7 ? 14 : 10);
+      if (laps) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
           read_ok(port_reg(p, 7), data);
-          if (data[15:0] <= dropped[p][15:0]) fail($sformatf("port %0d: DROPPED %0d after a 40-cycle hold, %0d before",
-                                                              p, data[15:0], dropped[p][15:0]));
+          note($sformatf("port %0d: DROPPED grew by %0d", p, data[15:0] - dropped[p][15:0]));
+          if (must_lap && data[15:0] <= dropped[p][15:0]) begin
+            fail($sformatf("port %0d: DROPPED %0d after move %0d, %0d before", p, data[15:0], move, dropped[p][15:0]));
+          end
+          // both slots of a pair skip the same words, and each counts
+          if (ALIGN_CONTEXTS == NUM_SLOTS / 2 && (data[15:0] - dropped[p][15:0]) % 2 != 0) begin
+            fail($sformatf("port %0d: DROPPED grew by %0d, an odd number, with paired contexts", p,
+                           data[15:0] - dropped[p][15:0]));
+          end
         end
       end
     end
@@ -2104,7 +2559,7 @@ module orewa_tb;
       read_expect(port_reg(p, 8), 32'h0, 32'hFFFF);
       // the first alignment may drop at most one word a slot
       read_ok(port_reg(p, 7), data);
-      if (data[15:0] > 16'd80) fail($sformatf("port %0d dropped %0d words at its first alignment", p, data[15:0]));
+      dropped_check(p, 16'd0, data[15:0]);
       read_expect(port_reg(p, 9), 32'h1, 32'hFFFF);
       for (int i = 10; i < 16; i++) read_expect(port_reg(p, i), 32'h0);
       shadow.mask[p] = {16'(16'h3330 + p), 32'(32'h2222_0000 + p), 32'(32'h1111_0000 + p)};
@@ -2167,6 +2622,8 @@ module orewa_tb;
     $display("traffic lanes by egress port: %0d %0d %0d %0d", lanes_total[0], lanes_total[1], lanes_total[2], lanes_total[3]);
     $display("runs of failed or unframed words by port: %0d %0d %0d %0d", lost_from[0].size(), lost_from[1].size(),
              lost_from[2].size(), lost_from[3].size());
+    $display("slot pairs compared %0d, banned words %0d, pacer phases left by port %0d %0d %0d %0d", pairs_compared,
+             banned_total, pacer_left[0], pacer_left[1], pacer_left[2], pacer_left[3]);
     if (latency_high > latency_low) begin
       $display("normalized latency %0.2f to %0.2f ns, longest word %0.2f ns", latency_low, latency_high, latency_max);
       if (latency_high - latency_low > slot_cycle_ns() + 8.0 * sys_period) begin
