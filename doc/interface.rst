@@ -360,7 +360,9 @@ to registers 3 to 15 is acknowledged and has no effect. Bits [31:16] of
 ``REALIGNS`` counts every alignment of the read side, the first one after
 ``sys_rst_n`` included, and each ``rx_rst_n_<p>`` or loss of alignment adds
 one. ``SEQ_ERRORS`` is updated only at an alignment, with the errors that the
-write side counted since the one before. A slot 0 word without
+write side counted since the one before. The held error count changes only when framing is
+acquired, so an alignment never takes an error made after the slot 0 word
+that it aligned on. A slot 0 word without
 ``rx_frame`` is not an error. A slot out of sequence, or ``rx_frame`` with a
 slot other than 0, is a loss of alignment, and a single skipped slot number
 counts exactly one error and one alignment. ``DROPPED`` counts every word
