@@ -10,6 +10,19 @@ estimate_parasitics -placement
 # A buffer at each port that switches; the clocks get theirs from the tree
 buffer_ports -inputs -outputs
 
+# A port that already had a buffer from global placement keeps that one,
+# which setup repair would otherwise remove (rx_rst_n lost its own so in
+# the closing run), so every buffer on a port's net is held.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # scan_en is held by case analysis in both modes, so it is buffered here by name
 repair_design -case_ports
 
