@@ -257,11 +257,22 @@ CI_TARGETS := port-ci signoff-quick
 -include tools/congestion.mk
 -include tools/hold.mk
 -include flow/handoff.mk
-CI_TARGETS += xc-congestion-case
+CI_TARGETS += xc-congestion-case xc-floorplan-picture-case
 
 # CI: the partition's flow and checks, and the top's
 .PHONY: ci
 ci: $(CI_TARGETS)
+
+# Floorplan picture of the top for the README, and its bad case
+.PHONY: xc-floorplan-picture xc-floorplan-picture-case
+xc-floorplan-picture: $(XC_DIR)/final.def scripts/floorplan_picture.py scripts/congestion_map.py
+	python3 scripts/floorplan_picture.py $(XC_DIR)/final.def \
+	  --lef $(CELL_LEFS) $(call macro_lefs,$(XC_MACROS)) $(XC_PORT_LEF) \
+	  --out runs/orewa_xc_floorplan.png
+
+xc-floorplan-picture-case:
+	$(call check_must_fail,floorplan_picture,python3 scripts/floorplan_picture.py tests/cases/floorplan_picture_keepout.def \
+	  --lef $(CELL_LEFS) $(call macro_lefs,$(XC_MACROS)) tests/cases/floorplan_picture_port.lef --out $(CHECK_DIR)/cases/floorplan_picture.png)
 
 # Pictures of the routed levels for runs/ and the README, drawn by OpenROAD
 # from each level's final DEF
