@@ -181,9 +181,8 @@ Ports and budgets
 
 Every budget counts from the mean arrival of its clock at the registers
 behind the ports, so a tree's insertion delay neither helps nor hurts it.
-The minimum delays are 0 except on the partition's north ``div2`` ports.
-Their inputs change no sooner than 15 ps after the edge and their outputs
-may change up to 10 ps before it, as the top's registers give them at FF.
+Every minimum delay is 0, which sign-off requires against the mean clock
+arrival.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF.
 
