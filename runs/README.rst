@@ -168,9 +168,45 @@ beside each run that decided something.
      -
      -
      - ``xc_congestion.rst``
+   * - K1 to K4
+     - ``orewa_xc``
+     - 4f0155d (work tree)
+     - clock structure trials, through GDS from K2 on
+     -
+     -
+     -
+     -
+     -
+     -
+     - 57,000 to 66,000 top
+     - ``xc_clock_structure.rst``, ``hold_buffers.rst``
+   * - F1
+     - both (own check)
+     - 15fd589
+     - flat timing on the layout of S3 with the partition's crossings mapped
+     - +55.2
+     -
+     - -411 (shift)
+     -
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - W1
+     - both
+     - 65dd818 (layout of 2529df1)
+     - ``make signoff`` from a clean checkout: GDS, sign-off with ``--record``, checks
+     - +168.8 / +172.6
+     - 0
+     - +7.8 / -3.0
+     - 0
+     - clean
+     - 4,587 / 93,138 die
+     - 12,723 / 57,183 placed
+     - ``closing_run.rst``
 
-Short excerpts of the sign-off reports of S3 and S4 and the clock-pair
-table of C1 are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+Short excerpts of the sign-off reports of S3, S4 and W1, and the clock-pair
+tables of C1 and W1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
