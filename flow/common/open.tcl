@@ -23,8 +23,37 @@ proc read_libraries {} {
 
 # Wire values of the kit, with the clock tree estimated on M5
 proc set_wire_values {} {
-  source [env_list PLATFORM_DIR]/setRC.tcl
+  set rc_file [env_list PLATFORM_DIR]/setRC.tcl
+  source $rc_file
   set_wire_rc -clock -layer M5
+  set_cut_resistances $rc_file
+}
+
+# Cut resistances for extraction
+# The technology LEF gives the cut layers no resistance, so extraction read
+# every via as 0 ohm, and the routed slews, loads and hold came out a few
+# per cent better than sign-off's. The kit's RC file gives each cut layer's
+# resistance for the estimates, in kilo-ohm a cut; the same figures go on
+# the technology's cut layers, which extraction reads.
+proc set_cut_resistances {rc_file} {
+  set tech [ord::get_db_tech]
+  set in [open $rc_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set count 0
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      set layer [$tech findLayer $cut]
+      if {$layer eq "NULL"} {
+        error "flow: cut layer $cut of $rc_file is not in the technology"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "flow: $rc_file gives no cut resistance"
+  }
 }
 
 # The database that an earlier stage saved, with the functional constraints
