@@ -55,9 +55,12 @@ set outside [at_mean_arrival clk_sys]
 set_input_delay {*}$outside -max 355 $pulses
 set_input_delay {*}$outside -min 0 $pulses
 
+# The framer-side flops of each partition run on its clk_sys pin in this
+# mode, so the ingress budgets count from clk_sys: the rx clock that the
+# partition's timing model checks them at reaches no register here.
+set outside [at_mean_arrival clk_sys]
 foreach port {0 1 2 3} {
   set ingress [get_ports "rx_data_$port* rx_slot_$port* rx_frame_$port rx_fail_$port"]
-  set outside [at_mean_arrival rx_clk_$port]
   set_input_delay {*}$outside -max 540 $ingress
   set_input_delay {*}$outside -min 0 $ingress
 }
