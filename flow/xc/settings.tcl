@@ -22,8 +22,12 @@ set top_strap_pitch 10.8
 
 # Clock trees
 # Register clock pin slew aim at the slow corner, and the lead of the top's
-# clk_sys registers over its div2 registers, both in ps
-set clock_sink_slew 70
+# clk_sys registers over its div2 registers, both in ps. The worst leaves
+# of the div2 tree are wire-bound, and the kit has one set of wire values
+# for every corner, so their slew is nearly the same at the typical corner
+# as at the slow one (run W1: 71.7 ps at TT, 74.2 at SS): the aim is the
+# typical corner's 60 ps limit less a margin for the estimates.
+set clock_sink_slew 55
 set clock_sys_lead 80
 
 # Routing
