@@ -53,9 +53,13 @@ puts "cts: [expr {[llength $held] / 2}] macro and partition clock pins held out 
 # Steps
 source flow/xc/cts_trunk.tcl
 source flow/xc/cts_dividers.tcl
+puts "cts: after cts_dividers: [llength [far_leaves]] leaf buffers more than 10 um from their sinks"
 source flow/xc/cts_trees.tcl
+puts "cts: after cts_trees: [llength [far_leaves]] leaf buffers more than 10 um from their sinks"
 source flow/xc/cts_chains.tcl
+puts "cts: after cts_chains: [llength [far_leaves]] leaf buffers more than 10 um from their sinks"
 source flow/xc/cts_scan_links.tcl
+puts "cts: after cts_scan_links: [llength [far_leaves]] leaf buffers more than 10 um from their sinks"
 source flow/xc/cts_repair.tcl
 
 save_stage 7_cts

@@ -68,9 +68,16 @@ puts "cts: port buffers restored at [llength $restored] ports: $restored"
 # registers than global routes and extraction do, it padded some 10,900
 # TSI write inputs that needed no delay (run S3).
 repair_timing -setup -skip_pin_swap
+# The leaf buffers that the steps above left far from their sinks move
+# beside them again before the last legalization.
+set moved_leaves [hold_clock_cells [far_leaves]]
 detailed_placement
+foreach inst $moved_leaves {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 check_placement -verbose
+puts "cts: [llength [far_leaves]] leaf buffers more than 10 um from their sinks at the end"
 
 # Reports, the timing summary worst over both modes and corners
 estimate_parasitics -global_routing

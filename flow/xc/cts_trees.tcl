@@ -21,6 +21,18 @@ foreach net [list $div2_net $div4_net] {
   }
 }
 
+# Leaf buffers far from their sinks move beside them
+set leaf_targets [far_leaves]
+foreach target [lrange $leaf_targets 0 4] {
+  puts "cts: leaf [[lindex $target 0] getName] at [[lindex $target 0] getLocation], sinks around [lrange $target 1 2]"
+}
+set moved_leaves [hold_clock_cells $leaf_targets]
+detailed_placement
+foreach inst $moved_leaves {
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength [far_leaves]] leaf buffers still more than 10 um from their sinks"
+
 # Constraints again on the built trees, so that port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
