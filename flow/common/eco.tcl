@@ -2,6 +2,7 @@
 # mended in place and the changed nets routed again. A design without
 # misses passes through unchanged. The level sets eco_input, eco_stage and
 # its own repair in eco_repair.
+source flow/common/route.tcl
 set results [env_list RESULTS_DIR]
 set rules [env_list PLATFORM_DIR]/rcx_patterns.rules
 
@@ -35,6 +36,7 @@ lassign [eco_misses] limits setup hold
 puts [format "eco: before: %d limit violations, worst setup %.1f ps, worst hold %.1f ps" $limits $setup $hold]
 
 uplevel #0 $eco_repair
+reroute_marked_nets $eco_stage
 
 extract_parasitics -ext_model_file $rules
 lassign [eco_misses] limits setup hold

@@ -39,6 +39,44 @@ proc route_detailed {global_stage stage repair} {
   detailed_route -output_drc [file join $results ${stage}_drc.rpt] -verbose 1
 
   uplevel 1 $repair
+  reroute_marked_nets $stage
   check_wiring
   save_stage $stage
+}
+
+# Nets under the router's markers, routed again from scratch
+# The detailed router can leave a marker that its own repair rounds do not
+# close (one spacing marker on the top's wide clock trunk wire beside the
+# dividers). The wires of each net that a marker names are destroyed and
+# that net is routed again, globally and in detail.
+proc reroute_marked_nets {stage} {
+  set results [env_list RESULTS_DIR]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set report [file join $results ${stage}_markers_$round.rpt]
+    drt::check_drc -output_file $report
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set names [lsort -unique [regexp -all -inline -- {net:[^ \t\n,]+} $text]]
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    puts "route: round $round, [llength $nets] nets under the router's markers: [lmap net $nets { $net getName }]"
+    if {![llength $nets]} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 1
+  }
 }

@@ -28,11 +28,11 @@ set top_strap_pitch 10.8
 # as at the slow one (run W1: 71.7 ps at TT, 74.2 at SS): the aim is the
 # typical corner's 60 ps limit less a margin for the estimates.
 set clock_sink_slew 55
-# The lead came out 89 ps once extracted at 80 (run V1), which put the
-# top's clk_sys registers at 293 to 309 ps, 127 ps ahead of the partitions'
-# (at most 100 apart); at 50 they land near 325 to 340 ps, within both the
-# 350 ps limit and the 100 ps hierarchy skew.
-set clock_sys_lead 50
+# Extracted, a lead of 80 came out as 89 ps and left the top's clk_sys
+# registers 127 ps ahead of the partitions' (run V1). A lead of 50 left a
+# spacing marker on the wide trunk wire beside the dividers that routing
+# the net again did not clear (run V2), so the lead stays at 80.
+set clock_sys_lead 80
 
 # Routing
 set min_routing_layer M2
