@@ -204,6 +204,30 @@ beside each run that decided something.
      - 4,587 / 93,138 die
      - 12,723 / 57,183 placed
      - ``closing_run.rst``
+   * - V1
+     - both
+     - fff4246
+     - GDS in the working build, judged on the flow's extraction and the project's checks
+     - +183.8 / +93.1
+     - 0
+     - +7.3 / +9.4
+     - 0
+     - clean
+     -
+     -
+     - ``clock_leaves.rst``
+   * - V2
+     - ``orewa_xc``
+     - 65e315e
+     - failed at the final stage: one spacing marker on the trunk (clk_sys lead 50 ps)
+     - +97.8
+     - 0
+     - +9.2
+     - 0
+     - 1 marker
+     -
+     -
+     - ``clock_leaves.rst``
 
 Short excerpts of the sign-off reports of S3, S4 and W1, and the clock-pair
 tables of C1 and W1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
