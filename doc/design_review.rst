@@ -8,8 +8,10 @@ own hazards. Every finding below comes with the case that fails, and the
 design has been changed for each one. R22 to R27 are six further failing
 cases, and R28 and R29 were found in this project's own work; each is fixed
 in the design as well. The state names the runs of the table of runs that
-cover each row: B2 is sign-off's bench check on the RTL, S3 the top's whole
-sign-off run, and C1 the project's own checks.
+cover each row: W2 is the closing whole run (``make signoff`` from a clean
+checkout), which runs sign-off's bench, gate simulation and every other
+check at both levels and then the project's own checks; X1 and P1 are the
+first placed runs.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=switch``: connections through middle slots 0, 1, 78 and 79,
        a commit that moves one between 79 and 5 and back, every other
        connection checked word for word.
-     - passed (B2, S3)
+     - passed (W2)
    * - R2
      - Masks, map read bank and TSI pages all switch on the commit edge. The
        partitions then apply the new masks to a slot cycle still switched
@@ -47,7 +49,7 @@ sign-off run, and C1 the project's own checks.
        switched under the new map.
      - ``+test=switch``: a commit that connects an unconnected egress slot
        and removes another, checked word for word at the switch-over.
-     - passed (B2, S3)
+     - passed (W2)
    * - R3
      - Port 3 carries no extra traffic and its mask marks slot 7
        unconnected. When port 0 fails, the bridge sends ``E_0`` slot 7 out
@@ -59,7 +61,7 @@ sign-off run, and C1 the project's own checks.
        slot that protects a working port.
      - ``+test=protect``: protection switch of port 0 with port 3 idle. The
        protected traffic must leave port 3.
-     - passed (B2, S3)
+     - passed (W2)
    * - R4
      - AIS sent with both lanes valid in every slot gives 1.80 Gb/s a slot
        against 1.31 Gb/s nominal, 37% above an ODU4 port, in every slot from
@@ -69,7 +71,7 @@ sign-off run, and C1 the project's own checks.
        at the nominal 116.4 lanes a slot cycle.
      - ``+test=ais``: valid lanes of each AIS slot per slot cycle within one
        lane of nominal over a window.
-     - passed (B2, S3)
+     - passed (W2)
    * - R5
      - The ring position of the frame marker moves by 80 mod 128 every
        multiframe (97.7 ns) and crossed through one synchronizer per bit. A
@@ -79,7 +81,7 @@ sign-off run, and C1 the project's own checks.
        re-alignment and crosses as held data with a synchronized toggle.
      - Sign-off crossing check (qualified crossing). ``+test=ppm +ppm=100``
        and ``+test=ppm +ppm=-100`` with the slot of every word checked.
-     - passed (B2, S2)
+     - passed (W2)
    * - R6
      - ``rx_rst_n`` cleared the Gray write count. A change from 200 to 0
        flips several bits at once, so the read side can take up to 55 stale
@@ -92,7 +94,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=rxreset``: ``rx_rst_n`` alone in mid-traffic at several
        phases. No stale word may leave, and the first words after
        re-alignment must be right.
-     - passed (B2, S3)
+     - passed (W2)
    * - R7
      - The map row had no code for "no write". Unused rows (all zero) write
        ``E_1`` row 0 in middle slots 1 to 79, so port 1 slot 0 carries port
@@ -103,7 +105,7 @@ sign-off run, and C1 the project's own checks.
        access is answered.
      - ``+test=ais``: reset, program one connection, every other egress slot
        must be AIS.
-     - passed (B2, S3)
+     - passed (W2)
    * - R8
      - The partition is hardened with its three clocks aligned at its pins,
        but the top can add an offset between ``div2`` and ``div4``. The
@@ -116,7 +118,7 @@ sign-off run, and C1 the project's own checks.
        margin.
      - Flat timing across the hierarchy at FF in both modes. The six-pair
        slack report.
-     - open: flat hold -9.8 ps (C1)
+     - passed: flat timing and the six clock pairs (W2)
    * - R9
      - The single port of the shadow map bank is claimed twice. An AXI4-Lite
        write just before the boundary meets the read of the new active bank,
@@ -131,7 +133,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=switch``: a commit requested in each of the last 8 cycles
        before a boundary, two commits back to back, shadow reads and writes
        racing a commit and its copy.
-     - passed (B2, S3)
+     - passed (W2)
    * - R10
      - ``sys_rst_n`` reset the divider flops, which then restart on any
        ``clk_sys`` edge. ``div2`` and ``div4`` end up as much as 2.67 ns off
@@ -143,7 +145,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=sysreset``: ``sys_rst_n`` alone in mid-traffic, then an
        AXI4-Lite access in the first cycle after release, with the fabric and
        mapper models on the chip phase.
-     - passed (B2, S3)
+     - passed (W2)
    * - R11
      - In ``shift`` the clock mux bypasses the divider flop, so the ``div2``
        registers lose its clock-to-output. The hold lead of the TSI macros
@@ -153,7 +155,7 @@ sign-off run, and C1 the project's own checks.
        matched to the divider flop's clock-to-output, 3 ps long at FF. The
        macro clock lead is sized at FF in both modes.
      - Sign-off hold slack in ``shift`` at FF. Flat timing in ``shift``.
-     - passed at each level (S2, S3); flat shift hold -9.8 ps (C1)
+     - passed at each level and flat in ``shift`` (W2)
    * - R12
      - The 1,536 east-west bus wires need 117% of the M6 tracks over the TSI
        row and 211% of the band's M4.
@@ -163,7 +165,7 @@ sign-off run, and C1 the project's own checks.
        is left to local wiring.
      - Global route of the top with its congestion map and no overflow, in a
        run record.
-     - passed (X1, S3)
+     - passed (X1, W2)
    * - R13
      - Cells counted at synthesis alone. The tree, repair and hold buffers
        add 8 to 24% on this kit, so 99,000 synthesized cells become 111,000
@@ -175,7 +177,7 @@ sign-off run, and C1 the project's own checks.
        is still off the planned size is corrected in the documents.
      - Cell counts in the runs table, at synthesis and after placement and
        repair.
-     - counted (P1, X1, S2, S3); planned size open
+     - counted (P1, X1, S3, W2); planned size corrected, open
    * - R14
      - A ``div_align_pulse`` that re-phases the dividers by a jump can make
        one ``div4`` cycle 2.67 ns long.
@@ -186,7 +188,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=align``: ``div_align_pulse`` at each phase in mid-traffic,
        with an assertion on the shortest ``div2`` and ``div4`` high and low
        times seen at the ports.
-     - passed (B2, S3)
+     - passed (W2)
    * - R15
      - ``mframe_pulse`` and ``div_align_pulse`` are independent, so slot 0 can
        reach the gearbox in either half of a ``div4`` cycle and a pair is
@@ -195,14 +197,14 @@ sign-off run, and C1 the project's own checks.
      - The slot counter loads only on a ``div4`` edge, and the gearbox pairs
        by slot parity.
      - ``+test=mframe``: ``mframe_pulse`` at both ``div4`` parities.
-     - passed (B2, S3)
+     - passed (W2)
    * - R16
      - A context phase of 7 bits (the ring index) cannot tell a word 50
        writes ahead from one written 78 writes ago.
      - minor
      - Contexts hold a write count of 8 bits with the lap bit.
      - ``+test=ppm`` at +100 and -100 ppm.
-     - passed (B2, S3)
+     - passed (W2)
    * - R17
      - Two ring macros side by side cannot both face the logic, and stacked
        they need 67.2 um of a 55 um partition.
@@ -233,7 +235,7 @@ sign-off run, and C1 the project's own checks.
      - minor
      - ``clk_sys``, ``div2`` and ``div4`` keep their names in both modes.
      - The six-pair slack report in both modes.
-     - open: 2 of 24 pairs negative (C1)
+     - passed: 24 of 24 pair results met (W2)
    * - R21
      - Moving ``mframe_pulse`` backwards leaves slots waiting up to 158
        ``div2`` cycles, beyond the ring, and a commit in flight switches on
@@ -244,7 +246,7 @@ sign-off run, and C1 the project's own checks.
        commit in flight is re-timed to the new boundary.
      - ``+test=mframe``: ``mframe_pulse`` moved in mid-traffic, checked
        against the stated hit.
-     - passed (B2, S3)
+     - passed (W2)
    * - R22
      - An override entry that names one preselected working port cannot
        give 1:3 protection. If entry n names port 0 and port 1 fails, slot n
@@ -256,7 +258,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=protect``: protection switch with ``rx_fail`` at several
        phases of the slot cycle, two working ports failed, and port 3
        failed.
-     - passed (B2, S3)
+     - passed (W2)
    * - R23
      - Words written during signal fail wait up to a slot cycle in the ring
        and are read as good after the fail clears. A failure shorter than a
@@ -268,7 +270,7 @@ sign-off run, and C1 the project's own checks.
        word written during a failure is therefore read with the level high,
        and every failure spans at least one boundary.
      - ``+test=protect``: a failure of one word, still seen at a boundary.
-     - passed (B2, S3)
+     - passed (W2)
    * - R24
      - One pacer common to the AIS slots of a port gets the total rate right
        but can run a single slot up to 10% fast.
@@ -278,7 +280,7 @@ sign-off run, and C1 the project's own checks.
        two words that the counter gave it since its previous visit.
      - ``+test=ais``: valid lanes of each AIS slot, per slot, within one lane
        of nominal over a window.
-     - passed (B2, S3)
+     - passed (W2)
    * - R25
      - A service-mask write meant for the next commit reaches a partition
        after the commit request and before that partition's ``ctl_commit``,
@@ -290,7 +292,7 @@ sign-off run, and C1 the project's own checks.
        ``ctl_commit``.
      - ``+test=switch``: a service-mask write just after the commit request,
        which must go into the next commit.
-     - passed (B2, S3)
+     - passed (W2)
    * - R26
      - A core reset alone dropped AXI4-Lite transfers already accepted, so the
        fabric waits for a response forever.
@@ -301,7 +303,7 @@ sign-off run, and C1 the project's own checks.
      - ``+test=sysreset``: ``sys_rst_n`` while an accepted read waits for a
        partition, and each reset alone in mid-traffic with an access in the
        first cycle after it ends.
-     - passed (B2, S3)
+     - passed (W2)
    * - R27
      - A ``mframe_pulse`` of one ``clk_sys`` cycle can fall between the
        ``div2`` or ``div4`` edges that sample it, and the slot counter is
@@ -312,7 +314,7 @@ sign-off run, and C1 the project's own checks.
        least one ``clk_sys`` cycle wide.
      - ``+test=mframe``: ``mframe_pulse`` one ``clk_sys`` cycle wide at each
        of the four ``clk_sys`` phases of a ``div4`` cycle.
-     - passed (B2, S3)
+     - passed (W2)
    * - R28
      - The plan gives the top 16 scan chains of at most 600 flops, which hold
        9,600 flops. The top's RTL holds about 12,000.
@@ -321,7 +323,7 @@ sign-off run, and C1 the project's own checks.
        each stays under 600 flops. The partitions keep 8 chains each, wired
        straight to bits 24 to 55.
      - Scan stitching report and the project's scan flush of the top.
-     - passed (scan flush, C1)
+     - passed (scan flush, W2)
    * - R29
      - A phase signal registered in the top (``ctl_phase``) reaches the
        partition one ``clk_sys`` cycle late and cannot mark the extra cycles
@@ -333,7 +335,7 @@ sign-off run, and C1 the project's own checks.
        cycle that a hold adds.
      - ``+test=align``: ``div_align_pulse`` at each divider count in
        mid-traffic, every word checked.
-     - passed (B2, S3)
+     - passed (W2)
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420
