@@ -31,14 +31,94 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-extract_parasitics -ext_model_file $rules
+# Nets under case analysis
+# The constraints hold scan_en constant in both modes, so the timer reads
+# no slew on its buffer tree and the routed repair never mends it, while
+# sign-off checks slew on every net (closing run W2: four scan enable pins
+# at 0.326 ns against 0.32 at the slow corner). With the case analysis of
+# the level's eco_case_ports lifted, one repair of slew and load runs with
+# the ECO's margins; its new cells are legalized (a cell that lands in a
+# TSI channel joins the channel's group), their nets routed, and the case
+# analysis is put back as each mode's constraints set it.
+proc case_values {ports} {
+  set values {}
+  foreach {mode name} {func SDC_FUNC shift SDC_SHIFT} {
+    set in [open [env_list $name]]
+    set text [read $in]
+    close $in
+    foreach port $ports {
+      if {![regexp "set_case_analysis (\\S+) \\\[get_ports $port\\\]" $text -> value]} {
+        error "eco: no case analysis on $port in [env_list $name]"
+      }
+      lappend values $mode $port $value
+    }
+  }
+  return $values
+}
+
+proc repair_case_nets {ports design_args rules} {
+  set values [case_values $ports]
+  set block [ord::get_db_block]
+  foreach {mode port value} $values {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  puts "eco: [regexp -all {VIOLATED} $limits] limit violations with the case analysis of $ports lifted"
+  report_check_types -max_slew
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_design -case_ports {*}$design_args
+  set added 0
+  set grouped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} continue
+    incr added
+    lassign [$inst getLocation] x y
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL" || [$inst getGroup] ne "NULL"} continue
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr grouped
+          break
+        }
+      }
+    }
+  }
+  puts "eco: $added cells added on nets under case analysis, $grouped of them in a channel's group"
+  detailed_placement
+  global_route -end_incremental
+  if {$added} {
+    detailed_route -verbose 1
+    extract_parasitics -for_timing -ext_model_file $rules
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    puts "eco: [regexp -all {VIOLATED} $limits] limit violations with the case analysis of $ports lifted, after the repair"
+    report_check_types -max_slew
+  }
+  foreach {mode port value} $values {
+    set_mode $mode
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
 lassign [eco_misses] limits setup hold
 puts [format "eco: before: %d limit violations, worst setup %.1f ps, worst hold %.1f ps" $limits $setup $hold]
+
+if {[info exists eco_case_ports] && [llength $eco_case_ports]} {
+  repair_case_nets $eco_case_ports $eco_case_design_args $rules
+}
 
 uplevel #0 $eco_repair
 reroute_marked_nets $eco_stage
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 lassign [eco_misses] limits setup hold
 puts [format "eco: after: %d limit violations, worst setup %.1f ps, worst hold %.1f ps" $limits $setup $hold]
 check_wiring

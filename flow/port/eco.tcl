@@ -10,6 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Sign-off's extraction read up to 8 % more slew than the flow's, so slew
 # and load keep 25 % in hand, and hold keeps 5 ps.
 set eco_stage 11_eco
+set eco_case_ports {scan_en}
+set eco_case_design_args {-slew_margin 25 -cap_margin 25}
 set eco_repair {
   repair_routed_timing -hold_margin 5 -design_args {-slew_margin 25 -cap_margin 25} \
     -extract_args [list -ext_model_file $rules]
