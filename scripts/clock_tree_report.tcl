@@ -104,6 +104,52 @@ foreach clock [lsort [dict keys $latencies]] {
   }
 }
 
+# The three clock pins of each partition, as the top delivers them: the
+# partition's inter-clock hold margin counts on their arrivals lying within
+# 10 ps of each other (the plan's clock trees). A partition pin carries no
+# timing of its own, so each pin reads the arrival at the first cell that
+# its clock reaches inside the partition, less nothing: the wire from the
+# pin to that cell is counted on the partition's side.
+set pin_spread_limit 10.0
+set pin_rows {}
+foreach instance $partitions {
+  set arrivals {}
+  foreach {clock pin_name} {clk_sys clk_sys div2 clk_div2 div4 clk_div4} {
+    set pin [get_pins -quiet $instance/$pin_name]
+    if {![llength $pin]} {
+      puts "FAIL  no pin $instance/$pin_name"
+      exit 1
+    }
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/$pin_name] -filter "direction == input"] {
+      if {[string first "$instance/" [get_full_name $load]] == 0 && [get_full_name $load] ne "$instance/$pin_name"} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      puts "FAIL  no cell behind $instance/$pin_name"
+      exit 1
+    }
+    set arrival ""
+    foreach load $loads {
+      set value [get_property $load arrival_max_rise]
+      if {![string is double -strict $value]} {
+        puts "FAIL  no clock arrival at [get_full_name $load]"
+        exit 1
+      }
+      if {$arrival eq "" || $value < $arrival} {
+        set arrival $value
+      }
+    }
+    lappend arrivals $clock $arrival
+  }
+  set values [dict values $arrivals]
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  set ok [expr {$spread <= $pin_spread_limit}]
+  incr failures [expr {!$ok}]
+  lappend pin_rows [list $instance {*}[dict values $arrivals] $spread $ok]
+}
+
 set format "%-9s %-10s %7s %9s %9s %7s %7s %7s  %s"
 puts "clock tree, $mode mode, $corner corner, latency from each clock's pin"
 puts [format $format clock level sinks min_ps max_ps limit skew_ps limit ""]
@@ -111,6 +157,15 @@ foreach row $rows {
   lassign $row clock where count low high limit skew skew_limit ok
   puts [format $format $clock $where $count [format %.1f $low] [format %.1f $high] \
     [expr {$limit eq "" ? "-" : [format %.0f $limit]}] [format %.1f $skew] [format %.0f $skew_limit] [expr {$ok ? "" : "FAIL"}]]
+}
+if {[llength $pin_rows]} {
+  set pin_format "%-9s %-10s %9s %9s %9s %9s %7s  %s"
+  puts [format $pin_format clock_pins partition clk_sys div2 div4 spread_ps limit ""]
+  foreach row $pin_rows {
+    lassign $row instance sys div2 div4 spread ok
+    puts [format $pin_format clock_pins $instance [format %.1f $sys] [format %.1f $div2] [format %.1f $div4] \
+      [format %.1f $spread] [format %.0f $pin_spread_limit] [expr {$ok ? "" : "FAIL"}]]
+  }
 }
 if {$level eq "partition"} {
   puts "note: a partition alone is timed from its own clock pins; the top's delivery adds to these"
