@@ -107,9 +107,9 @@ foreach clock [lsort [dict keys $latencies]] {
 # The three clock pins of each partition, as the top delivers them: the
 # partition's inter-clock hold margin counts on their arrivals lying within
 # 10 ps of each other (the plan's clock trees). A partition pin carries no
-# timing of its own, so each pin reads the arrival at the first cell that
-# its clock reaches inside the partition, less nothing: the wire from the
-# pin to that cell is counted on the partition's side.
+# timing of its own in the linked hierarchy, so each pin reads the earliest
+# arrival at the cells that it drives inside the partition; the short wire
+# from the pin to those cells is counted with the top's delivery.
 set pin_spread_limit 10.0
 set pin_rows {}
 foreach instance $partitions {
