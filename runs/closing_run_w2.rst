@@ -17,8 +17,10 @@ build folder: both levels from RTL to GDS, sign-off at each level with
   four-state reset and scan flush pass. The clock-tree check fails: div2
   at the top's registers 384 to 433 ps and at u_port0 449 to 460 ps, u_port1
   422 to 433 ps (limit 420), clk_sys skew across the hierarchy 122.8 ps
-  (limit 100). The floorplan picture case of the checks failed in this run
-  (the keep-out square read 29.7 um); not investigated.
+  (limit 100). The line "floorplan_picture: FAIL a component overlaps the
+  keep-out" that this run printed comes from the picture script's bad case
+  (``tests/cases/floorplan_picture_keepout.def``), which must fail and
+  did; an earlier reading of it as a failure of the run was wrong.
 
 The hand-off views were not built from this run, and ``signoff run
 --release`` was not run.
