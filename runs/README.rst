@@ -228,6 +228,30 @@ beside each run that decided something.
      -
      -
      - ``clock_leaves.rst``
+   * - W2
+     - both
+     - 6ce7154
+     - ``make signoff`` from a clean checkout: GDS, sign-off with ``--record``, checks
+     - +184.6 / +120.3
+     - 0
+     - +6.2 / +4.7
+     - 0
+     - clean
+     - 4,587 / 93,138 die
+     - 12,666 / 56,380 placed
+     - ``closing_run_w2.rst``
+   * - E1
+     - ``orewa_xc``
+     - 7a1fd1d
+     - GDS in the working build, sign-off's electrical group alone
+     - +93.0 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     -
+     - ``scan_enable_slew.rst``
 
 Short excerpts of the sign-off reports of S3, S4 and W1, and the clock-pair
 tables of C1 and W1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
