@@ -38,7 +38,7 @@ XC_CTS_STEPS := $(sort $(wildcard flow/xc/cts_*.tcl))
 $(eval $(call xc_backend_stage,cts,7_cts,cts,$(XC_DIR)/6_placed.odb $(XC_CTS_STEPS),$(XC_CTS_THREADS),))
 $(eval $(call xc_backend_stage,route-global,8_global_route,route,$(XC_DIR)/7_cts.odb,$(XC_ROUTE_THREADS),ROUTE_STEP=global))
 $(eval $(call xc_backend_stage,route,9_route,route,$(XC_DIR)/8_global_route.odb,$(XC_ROUTE_THREADS),ROUTE_STEP=detailed))
-$(eval $(call xc_backend_stage,eco,9_eco,eco,$(XC_DIR)/9_route.odb,$(XC_ROUTE_THREADS),))
+$(eval $(call xc_backend_stage,eco,9_eco,eco,$(XC_DIR)/9_route.odb flow/xc/pin_trim.tcl flow/xc/cts_common.tcl flow/common/route.tcl,$(XC_ROUTE_THREADS),))
 $(eval $(call xc_backend_stage,final,10_final,finish,$(XC_DIR)/9_eco.odb,$(XC_CTS_THREADS),))
 
 # The final stage also leaves the DEF, the netlist and the SPEF
