@@ -252,6 +252,18 @@ beside each run that decided something.
      - 93,138 die
      -
      - ``scan_enable_slew.rst``
+   * - E2
+     - ``orewa_xc``
+     - 1f06171
+     - GDS in the working build, judged on the flow's extraction and the clock tree check
+     - +93.0 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     -
+     - ``partition_pin_trim.rst``
 
 Short excerpts of the sign-off reports of S3, S4 and W1, and the clock-pair
 tables of C1 and W1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
