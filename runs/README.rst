@@ -264,9 +264,21 @@ beside each run that decided something.
      - 93,138 die
      -
      - ``partition_pin_trim.rst``
+   * - W3
+     - both
+     - 1f06171
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS at both levels with ``--record``, checks
+     - +184.6 / +120.4
+     - 0
+     - +6.2 / +4.8
+     - 0
+     - clean
+     - 4,587 / 93,138 die
+     - 12,666 / 56,393 placed
+     - ``closing_run_w3.rst``
 
-Short excerpts of the sign-off reports of S3, S4 and W1, and the clock-pair
-tables of C1 and W1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
+clock-pair and clock-tree tables of C1, W1 and W3, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
