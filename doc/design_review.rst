@@ -8,7 +8,7 @@ own hazards. Every finding below comes with the case that fails, and the
 design has been changed for each one. R22 to R27 are six further failing
 cases, and R28 and R29 were found in this project's own work; each is fixed
 in the design as well. The state names the runs of the table of runs that
-cover each row: W2 is the closing whole run (``make signoff`` from a clean
+cover each row: W3 is the closing whole run (``make signoff`` from a clean
 checkout), which runs sign-off's bench, gate simulation and every other
 check at both levels and then the project's own checks; X1 and P1 are the
 first placed runs.
@@ -36,7 +36,7 @@ first placed runs.
      - ``+test=switch``: connections through middle slots 0, 1, 78 and 79,
        a commit that moves one between 79 and 5 and back, every other
        connection checked word for word.
-     - passed (W2)
+     - passed (W3)
    * - R2
      - Masks, map read bank and TSI pages all switch on the commit edge. The
        partitions then apply the new masks to a slot cycle still switched
@@ -49,7 +49,7 @@ first placed runs.
        switched under the new map.
      - ``+test=switch``: a commit that connects an unconnected egress slot
        and removes another, checked word for word at the switch-over.
-     - passed (W2)
+     - passed (W3)
    * - R3
      - Port 3 carries no extra traffic and its mask marks slot 7
        unconnected. When port 0 fails, the bridge sends ``E_0`` slot 7 out
@@ -61,7 +61,7 @@ first placed runs.
        slot that protects a working port.
      - ``+test=protect``: protection switch of port 0 with port 3 idle. The
        protected traffic must leave port 3.
-     - passed (W2)
+     - passed (W3)
    * - R4
      - AIS sent with both lanes valid in every slot gives 1.80 Gb/s a slot
        against 1.31 Gb/s nominal, 37% above an ODU4 port, in every slot from
@@ -71,7 +71,7 @@ first placed runs.
        at the nominal 116.4 lanes a slot cycle.
      - ``+test=ais``: valid lanes of each AIS slot per slot cycle within one
        lane of nominal over a window.
-     - passed (W2)
+     - passed (W3)
    * - R5
      - The ring position of the frame marker moves by 80 mod 128 every
        multiframe (97.7 ns) and crossed through one synchronizer per bit. A
@@ -81,7 +81,7 @@ first placed runs.
        re-alignment and crosses as held data with a synchronized toggle.
      - Sign-off crossing check (qualified crossing). ``+test=ppm +ppm=100``
        and ``+test=ppm +ppm=-100`` with the slot of every word checked.
-     - passed (W2)
+     - passed (W3)
    * - R6
      - ``rx_rst_n`` cleared the Gray write count. A change from 200 to 0
        flips several bits at once, so the read side can take up to 55 stale
@@ -94,7 +94,7 @@ first placed runs.
      - ``+test=rxreset``: ``rx_rst_n`` alone in mid-traffic at several
        phases. No stale word may leave, and the first words after
        re-alignment must be right.
-     - passed (W2)
+     - passed (W3)
    * - R7
      - The map row had no code for "no write". Unused rows (all zero) write
        ``E_1`` row 0 in middle slots 1 to 79, so port 1 slot 0 carries port
@@ -105,7 +105,7 @@ first placed runs.
        access is answered.
      - ``+test=ais``: reset, program one connection, every other egress slot
        must be AIS.
-     - passed (W2)
+     - passed (W3)
    * - R8
      - The partition is hardened with its three clocks aligned at its pins,
        but the top can add an offset between ``div2`` and ``div4``. The
@@ -118,7 +118,8 @@ first placed runs.
        margin.
      - Flat timing across the hierarchy at FF in both modes. The six-pair
        slack report.
-     - passed: flat timing and the six clock pairs (W2)
+     - passed: flat timing and the six clock pairs (W3); the three clock
+       pins of each partition within 7.6 ps at most (clock tree check, W3)
    * - R9
      - The single port of the shadow map bank is claimed twice. An AXI4-Lite
        write just before the boundary meets the read of the new active bank,
@@ -133,7 +134,7 @@ first placed runs.
      - ``+test=switch``: a commit requested in each of the last 8 cycles
        before a boundary, two commits back to back, shadow reads and writes
        racing a commit and its copy.
-     - passed (W2)
+     - passed (W3)
    * - R10
      - ``sys_rst_n`` reset the divider flops, which then restart on any
        ``clk_sys`` edge. ``div2`` and ``div4`` end up as much as 2.67 ns off
@@ -145,7 +146,7 @@ first placed runs.
      - ``+test=sysreset``: ``sys_rst_n`` alone in mid-traffic, then an
        AXI4-Lite access in the first cycle after release, with the fabric and
        mapper models on the chip phase.
-     - passed (W2)
+     - passed (W3)
    * - R11
      - In ``shift`` the clock mux bypasses the divider flop, so the ``div2``
        registers lose its clock-to-output. The hold lead of the TSI macros
@@ -155,7 +156,7 @@ first placed runs.
        matched to the divider flop's clock-to-output, 3 ps long at FF. The
        macro clock lead is sized at FF in both modes.
      - Sign-off hold slack in ``shift`` at FF. Flat timing in ``shift``.
-     - passed at each level and flat in ``shift`` (W2)
+     - passed at each level and flat in ``shift`` (W3)
    * - R12
      - The 1,536 east-west bus wires need 117% of the M6 tracks over the TSI
        row and 211% of the band's M4.
@@ -165,7 +166,7 @@ first placed runs.
        is left to local wiring.
      - Global route of the top with its congestion map and no overflow, in a
        run record.
-     - passed (X1, W2)
+     - passed (X1, W3)
    * - R13
      - Cells counted at synthesis alone. The tree, repair and hold buffers
        add 8 to 24% on this kit, so 99,000 synthesized cells become 111,000
@@ -177,7 +178,7 @@ first placed runs.
        is still off the planned size is corrected in the documents.
      - Cell counts in the runs table, at synthesis and after placement and
        repair.
-     - counted (P1, X1, S3, W2); planned size corrected, open
+     - counted (P1, X1, S3, W3); planned size corrected, open
    * - R14
      - A ``div_align_pulse`` that re-phases the dividers by a jump can make
        one ``div4`` cycle 2.67 ns long.
@@ -188,7 +189,7 @@ first placed runs.
      - ``+test=align``: ``div_align_pulse`` at each phase in mid-traffic,
        with an assertion on the shortest ``div2`` and ``div4`` high and low
        times seen at the ports.
-     - passed (W2)
+     - passed (W3)
    * - R15
      - ``mframe_pulse`` and ``div_align_pulse`` are independent, so slot 0 can
        reach the gearbox in either half of a ``div4`` cycle and a pair is
@@ -197,14 +198,14 @@ first placed runs.
      - The slot counter loads only on a ``div4`` edge, and the gearbox pairs
        by slot parity.
      - ``+test=mframe``: ``mframe_pulse`` at both ``div4`` parities.
-     - passed (W2)
+     - passed (W3)
    * - R16
      - A context phase of 7 bits (the ring index) cannot tell a word 50
        writes ahead from one written 78 writes ago.
      - minor
      - Contexts hold a write count of 8 bits with the lap bit.
      - ``+test=ppm`` at +100 and -100 ppm.
-     - passed (W2)
+     - passed (W3)
    * - R17
      - Two ring macros side by side cannot both face the logic, and stacked
        they need 67.2 um of a 55 um partition.
@@ -217,7 +218,10 @@ first placed runs.
      - minor
      - The pairs are packed westward and the row ends west of x = 430 um.
      - Floorplan check script (keep-out, no cell and no wire below M6).
-     - open: seen in the routed DEF, no committed check yet
+     - passed for cells: the floorplan picture script fails a cell in the
+       keep-out (its bad case is in the project's checks) and read an
+       empty corner square of 61.07 um on W3's final DEF; no project
+       script checks the wires below M6 there
    * - R19
      - Three budget rows were wrong. The TSI read row charged ``clk_sys``
        uncertainty although ``div2`` captures, the write row left out the
@@ -235,7 +239,7 @@ first placed runs.
      - minor
      - ``clk_sys``, ``div2`` and ``div4`` keep their names in both modes.
      - The six-pair slack report in both modes.
-     - passed: 24 of 24 pair results met (W2)
+     - passed: 24 of 24 pair results met (W3)
    * - R21
      - Moving ``mframe_pulse`` backwards leaves slots waiting up to 158
        ``div2`` cycles, beyond the ring, and a commit in flight switches on
@@ -246,7 +250,7 @@ first placed runs.
        commit in flight is re-timed to the new boundary.
      - ``+test=mframe``: ``mframe_pulse`` moved in mid-traffic, checked
        against the stated hit.
-     - passed (W2)
+     - passed (W3)
    * - R22
      - An override entry that names one preselected working port cannot
        give 1:3 protection. If entry n names port 0 and port 1 fails, slot n
@@ -258,7 +262,7 @@ first placed runs.
      - ``+test=protect``: protection switch with ``rx_fail`` at several
        phases of the slot cycle, two working ports failed, and port 3
        failed.
-     - passed (W2)
+     - passed (W3)
    * - R23
      - Words written during signal fail wait up to a slot cycle in the ring
        and are read as good after the fail clears. A failure shorter than a
@@ -270,7 +274,7 @@ first placed runs.
        word written during a failure is therefore read with the level high,
        and every failure spans at least one boundary.
      - ``+test=protect``: a failure of one word, still seen at a boundary.
-     - passed (W2)
+     - passed (W3)
    * - R24
      - One pacer common to the AIS slots of a port gets the total rate right
        but can run a single slot up to 10% fast.
@@ -280,7 +284,7 @@ first placed runs.
        two words that the counter gave it since its previous visit.
      - ``+test=ais``: valid lanes of each AIS slot, per slot, within one lane
        of nominal over a window.
-     - passed (W2)
+     - passed (W3)
    * - R25
      - A service-mask write meant for the next commit reaches a partition
        after the commit request and before that partition's ``ctl_commit``,
@@ -292,7 +296,7 @@ first placed runs.
        ``ctl_commit``.
      - ``+test=switch``: a service-mask write just after the commit request,
        which must go into the next commit.
-     - passed (W2)
+     - passed (W3)
    * - R26
      - A core reset alone dropped AXI4-Lite transfers already accepted, so the
        fabric waits for a response forever.
@@ -303,7 +307,7 @@ first placed runs.
      - ``+test=sysreset``: ``sys_rst_n`` while an accepted read waits for a
        partition, and each reset alone in mid-traffic with an access in the
        first cycle after it ends.
-     - passed (W2)
+     - passed (W3)
    * - R27
      - A ``mframe_pulse`` of one ``clk_sys`` cycle can fall between the
        ``div2`` or ``div4`` edges that sample it, and the slot counter is
@@ -314,7 +318,7 @@ first placed runs.
        least one ``clk_sys`` cycle wide.
      - ``+test=mframe``: ``mframe_pulse`` one ``clk_sys`` cycle wide at each
        of the four ``clk_sys`` phases of a ``div4`` cycle.
-     - passed (W2)
+     - passed (W3)
    * - R28
      - The plan gives the top 16 scan chains of at most 600 flops, which hold
        9,600 flops. The top's RTL holds about 12,000.
@@ -323,7 +327,7 @@ first placed runs.
        each stays under 600 flops. The partitions keep 8 chains each, wired
        straight to bits 24 to 55.
      - Scan stitching report and the project's scan flush of the top.
-     - passed (scan flush, W2)
+     - passed (scan flush, W3)
    * - R29
      - A phase signal registered in the top (``ctl_phase``) reaches the
        partition one ``clk_sys`` cycle late and cannot mark the extra cycles
@@ -335,7 +339,7 @@ first placed runs.
        cycle that a hold adds.
      - ``+test=align``: ``div_align_pulse`` at each divider count in
        mid-traffic, every word checked.
-     - passed (W2)
+     - passed (W3)
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

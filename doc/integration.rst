@@ -27,33 +27,33 @@ parasitics from a sign-off run on another layout.
    * - GDS
      - ``LEVEL.gds``
      - ``port-gds``, ``xc-gds``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - the routed DEF with the kit's cell layouts, and at the top the
        partition's own GDS
    * - abstract LEF
      - ``LEVEL.lef``
      - ``port-views``, ``xc-own-views``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - the final database
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``port-views``, ``xc-own-views``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - the final database in ``func``, one corner in each session
    * - netlist
      - ``LEVEL.v``
      - ``port-final``, ``xc-final``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - the final stage, without fill and tap cells
    * - SPEF
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - ``signoff``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - sign-off's own extraction
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``
-     - the closing whole run
+     - W3 (commit 1f06171)
      - the constraints of each mode, resolved on the final layout
 
 The kit has no layout for the ``fakeram7_256x256``, ``fakeram7_128x64`` and
@@ -63,8 +63,8 @@ every figure that rests on their typical-only views is an estimate.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. They come from sign-off's extraction, which also
 timed the sign-off runs. The Liberty models were characterized on the
-flow's own extraction from its final stage. On one buffer net of run S3
-sign-off's extraction read about 20% more.
+flow's own extraction from its final stage, which since commit 97f1a0a
+counts the resistance of the vias as sign-off's extraction does.
 
 The Liberty models are written for ``func``, each in a session with only
 its own corner loaded, because a model written with several corners loaded
@@ -128,53 +128,51 @@ rising edge counts. The phase that each pulse sets is given in
        edge after the sampling edge
 
 Insertion delay is the arrival of the rising edge from the ``clk_sys`` pin
-(for ``rx_clk`` from its own pin), at SS in ``func`` with extracted
-parasitics and without OCV. The figures below are from the layout of run
-S3 and its checks (run C1, in the table of runs) and are to be updated
-with the closing whole run. The arrivals at the partition pins were read
-on the same layout with sign-off's SS parasitics and give the early and the
-late arrival over all four partitions.
+(for ``rx_clk`` from its own pin), at SS in ``func`` with sign-off's
+parasitics and without OCV, as the project's clock tree check reads it in
+the closing whole run W3 (``make checks-clock-tree``). At a partition pin
+the figure is the earliest arrival at the cells behind that pin.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - at the partition pins
-     - top sinks (C1)
-     - partition sinks, flat (C1)
-     - partition alone, from its pins (C1)
+     - top sinks
+     - partition sinks, flat
+     - partition alone, from its pins
      - limit
    * - ``clk_sys``
-     - 412 to 449 ps
-     - 133 to 586 ps
-     - 556 to 579 ps
-     - 152 to 156 ps
+     - 313 to 336 ps
+     - 314 to 324 ps
+     - 409 to 437 ps
+     - 132 to 136 ps
      - 350 ps top, 600 ps partition
    * - ``div2``
-     - 412 to 442 ps
-     - 529 to 593 ps
-     - 574 to 590 ps
-     - 147 to 152 ps
+     - 313 to 343 ps
+     - 384 to 433 ps
+     - 418 to 460 ps
+     - 124 to 134 ps
      - 420 ps
    * - ``div4``
-     - 408 to 437 ps
-     - 566 ps
-     - 569 to 589 ps
-     - 150 to 158 ps
+     - 313 to 336 ps
+     - 412 ps
+     - 416 to 446 ps
+     - 121 to 125 ps
      - 715 ps
    * - ``rx_clk_<p>``
-     - 0.4 ps
+     - not read in W3
      - none
-     - 136 to 143 ps
-     - 147 to 154 ps
+     - 122 to 128 ps
+     - 133 to 138 ps
      - 350 ps
 
-The ``clk_sys`` and ``div2`` limits are not met in run S3. The ``clk_sys``
-trunk from the west pin to the band and the divider with its mux take about
-320 ps before the ``div2`` tree starts. The partitions were hardened for
-their three clock pins arriving within 10 ps of each other, and partition
-3's arrive up to 22 ps apart, which the six-pair report shows as a ``div2``
-to ``clk_sys`` hold miss inside that partition.
+The ``div2`` limit is not met, nor the 100 ps ``clk_sys`` skew across the
+hierarchy (122.8 ps); both stand in the pending list with their causes.
+The ``clk_sys`` trunk from the west pin to the band and the divider with
+its mux take about 300 ps before the ``div2`` tree starts. The three clock
+pins of each partition arrive within 7.6, 0.2, 4.0 and 3.9 ps of each
+other (limit 10), which the partition's inter-clock hold margin counts on.
 
 Ports and budgets
 -----------------
@@ -286,7 +284,8 @@ inside a partition, so they count from the edge at the ``rx_clk_<p>`` pin.
 A fresh session then reads the written file alone. It must time the layout
 exactly as the constraints did at SS, and at FF within 30 ps, because there
 the constraints would pick their own reference registers. On the layout of
-run S3 the ports moved by at most 7.2 ps at FF. The hand-off SDC names the
+run S3 the ports moved by at most 7.2 ps at FF; the figure of run W3 is
+in the hand-off logs. The hand-off SDC names the
 leaf pins of the hand-off netlist, so it serves only with the netlist and
 SPEF of the same run.
 
@@ -359,16 +358,16 @@ Power and floorplan
      - static IR drop
      - share of the 3% limit
    * - ``orewa_port``, each
-     - 22.6 mW (run S4)
-     - 0.46% (run S4)
+     - 22.4 mW (run W3)
+     - 0.44% (run W3)
      - 1%
    * - ``orewa_xc`` with its partitions
-     - 242.7 mW (run S3)
-     - 1.88% (run S3)
+     - 240.3 mW (run W3)
+     - 1.86% (run W3)
      - 2%
 
 The power figures rest on the typical-only macro views and are estimates.
-The drops of the two levels add, so a partition cell sees 2.34% in all.
+The drops of the two levels add, so a partition cell sees 2.30% in all.
 The top's supply pins are M7 straps 0.544 um wide at a 10.8 um pitch over
 the whole die, which the chip's grid meets from above.
 
