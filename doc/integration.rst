@@ -284,8 +284,9 @@ inside a partition, so they count from the edge at the ``rx_clk_<p>`` pin.
 A fresh session then reads the written file alone. It must time the layout
 exactly as the constraints did at SS, and at FF within 30 ps, because there
 the constraints would pick their own reference registers. On the layout of
-run S3 the ports moved by at most 7.2 ps at FF; the figure of run W3 is
-in the hand-off logs. The hand-off SDC names the
+run W3 the slack figures moved by at most 0.8 ps (``func``) and 8.4 ps
+(``shift``) at FF in the partition and 4.3 ps in both modes at the top,
+and by 0.000 ps at SS. The hand-off SDC names the
 leaf pins of the hand-off netlist, so it serves only with the netlist and
 SPEF of the same run.
 
