@@ -62,6 +62,9 @@ at the top up to 432.8 ps against 413.0). The misses stand in
 Hand-off and release
 --------------------
 
-``make handoff`` and ``signoff run --release`` ran on this run's build
-after it ended; their results are in the README and in
-``doc/integration.rst``.
+After the run, on its build: ``make handoff`` built every view of both
+levels (the Liberty corners each faster than the one before; the resolved
+SDC read alone matched its source to 0.000 ps at SS and within 8.4 ps at
+FF), and ``signoff run --release`` gave SIGNOFF PASS at ``orewa_port`` (28
+checks passed) and at ``orewa_xc`` (29), the record check comparing the
+figures with ``signoff.csv``.
