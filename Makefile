@@ -208,17 +208,39 @@ PORT_SIGNOFF ?= signoff/$(PORT_TOP).toml
 port-equiv: $(PORT_EQUIV_DIR)/done
 
 port-early: $(PORT_DIR)/8_placed.odb
-	signoff run $(PORT_SIGNOFF) --early $(PORT_DIR)/8_placed.def
+	signoff run $(PORT_SIGNOFF) --early $(PORT_DIR)/8_placed.def -j $(THREADS)
 
 port-ci: $(PORT_DIR)/ci_checks.done port-equiv port-check port-check-case port-early
 
 # Sign-off's quick groups at both levels
-# Sign-off's function checks on the sources, as CI runs them: each level in
-# a folder of its own
+# Sign-off's function checks on the sources, as CI runs them. Each level and
+# group is a run of its own in a folder of its own, so that make can start
+# them side by side: every group builds its own bench, and one source file of
+# that bench takes about ten minutes to compile on one core whatever -j says.
+SIGNOFF_QUICK_CORES ?= 2
+SIGNOFF_MUTANT_CORES ?= 4
+
+# $(call signoff_quick,LEVEL,CONFIG,CHECKS,GROUP,CORES)
+define signoff_quick
+.PHONY: signoff-quick-$(1)-$(4)
+signoff-quick-$(1)-$(4):
+	signoff run signoff/$(2).toml --only $(3) -j $(5) --out $(BUILD)/signoff/quick_$(1)/$(4)
+
+SIGNOFF_QUICK += signoff-quick-$(1)-$(4)
+endef
+
+comma := ,
+$(eval $(call signoff_quick,port,orewa_port,lock$(comma)design,design,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,port,orewa_port,bench,bench,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,port,orewa_port,coverage,coverage,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,port,orewa_port,mutants,mutants,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,xc,orewa_xc,lock$(comma)design,design,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,xc,orewa_xc,bench,bench,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,xc,orewa_xc,coverage,coverage,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,xc,orewa_xc,mutants,mutants,$(SIGNOFF_MUTANT_CORES)))
+
 .PHONY: signoff-quick
-signoff-quick:
-	signoff run signoff/orewa_port.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick_port
-	signoff run signoff/orewa_xc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick_xc
+signoff-quick: $(SIGNOFF_QUICK)
 
 # Whole sign-off: both levels from RTL to GDS, the sign-off command at each
 # level, one at a time, then the project's own checks
@@ -250,7 +272,7 @@ tool-versions:
 
 # The partition's back end, the top's rules and the project's own checks;
 # each may add its targets to CI_TARGETS
-CI_TARGETS := port-ci signoff-quick
+CI_TARGETS := signoff-quick port-ci
 -include flow/port/backend.mk
 -include flow/xc/rules.mk
 -include tools/checks.mk
@@ -259,9 +281,17 @@ CI_TARGETS := port-ci signoff-quick
 -include flow/handoff.mk
 CI_TARGETS += xc-congestion-case xc-floorplan-picture-case
 
-# CI: the partition's flow and checks, and the top's
-.PHONY: ci
-ci: $(CI_TARGETS)
+# CI: the partition's flow and checks, and the top's, side by side
+# Sign-off's quick groups come first in CI_TARGETS, because the longest of
+# them sets the time of the whole run. Each target's output is printed whole
+# once it ends.
+CI_JOBS ?= 8
+
+.PHONY: ci ci-targets
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-targets
+
+ci-targets: $(CI_TARGETS)
 
 # Floorplan picture of the top for the README, and its bad case
 .PHONY: xc-floorplan-picture xc-floorplan-picture-case

@@ -107,7 +107,7 @@ xc-image: $(XC_DIR)/6_placed.png
 # black box, which needs no partition run, and on the placed top
 .PHONY: xc-early xc-early-placed
 xc-early: $(XC_BOX_DIR)/synth.v
-	signoff run signoff/$(XC_TOP).toml --early $(XC_BOX_DIR)/synth.v
+	signoff run signoff/$(XC_TOP).toml --early $(XC_BOX_DIR)/synth.v -j $(THREADS)
 
 xc-early-placed: $(XC_DIR)/6_placed.odb
 	signoff run signoff/$(XC_TOP).toml --early $(XC_DIR)/6_placed.def
