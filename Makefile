@@ -255,6 +255,16 @@ signoff: port-gds port-views xc-gds
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+# Clock segment delays from the kit's cells and wires at SS and FF, for the
+# plan's clock budget
+.PHONY: clock-segments
+clock-segments:
+	mkdir -p $(BUILD)/clock_segments
+	PLATFORM_DIR=$(PLATFORM_DIR) BUDGET_DIR=$(BUILD)/clock_segments \
+	  $(call pnr_command,scripts/clock_segments.tcl,$(BUILD)/clock_segments/run.log) > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/clock_segments/run.log; exit 1; }
+	@grep -A12 "^Table 3" $(BUILD)/clock_segments/tables.txt
+
 # Picture of the placed partition, and its congestion in the log
 OPENROAD ?= openroad
 

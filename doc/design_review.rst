@@ -11,7 +11,9 @@ in the design as well. The state names the runs of the table of runs that
 cover each row: W3 is the closing whole run (``make signoff`` from a clean
 checkout), which runs sign-off's bench, gate simulation and every other
 check at both levels and then the project's own checks; X1 and P1 are the
-first placed runs.
+first placed runs. R30 to R35 were found by working the gated division of
+the plan's clock trees through a small model netlist in the timer and the
+simulator, before that structure was built. They are open until it is.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +342,79 @@ first placed runs.
      - ``+test=align``: ``div_align_pulse`` at each divider count in
        mid-traffic, every word checked.
      - passed (W3)
+
+   * - R30
+     - The divider is clocked at the trunk end, about 100 ps before the
+       partition gates, whose chains are delayed to the aim. A gate's enable
+       for the next cycle leaves the divider at edge k and can reach the
+       gate before its latch closes at the same edge. In the model netlist
+       the hold slack at partition 2's gates was +0.6 ps at SS and -2.7 ps
+       at FF without margins, and -17.0 and -16.4 ps with the 5% derate and
+       8 ps of hold uncertainty. A miss makes that partition's ``div2`` rise
+       one ``clk_sys`` cycle early, or gives a runt pulse.
+     - serious
+     - Clock the divider no earlier than the latest gate, from the end of a
+       partition chain or a matched chain. In the model that gave +95.4 ps
+       at SS and +50.5 ps at FF, with 568 ps of setup slack left.
+     - Clock-gating setup and hold of all 14 gates at SS and FF in both
+       modes, and a netlist simulation through a re-alignment asserting
+       that all five ``div2`` gates rise in one cycle.
+     - open
+   * - R31
+     - Synthesis turns a gate whose enable is tied high into a wire. The
+       partition's ``clk_sys`` pin then arrives one gate delay (25.0 ps at
+       SS, 14.2 ps at FF in the model) ahead of its divided pins, which
+       breaks the 10 ps window and the 24 ps inter-clock hold margin.
+     - serious
+     - Keep all 14 gates and their tie cells through synthesis by name.
+     - A netlist query after synthesis and after each ECO that finds 14
+       gates, four of them with the enable tied high.
+     - open
+   * - R32
+     - The gate is about 60 ps (SS) and 35 ps (FF) faster than the divider
+       path, so the top's ``div2`` registers move earlier and the TSI macro
+       lead of 70 ps at FF falls to about 35 ps if the macro chains are
+       left as they are.
+     - moderate
+     - Tune the TSI chains again on the new arrivals. The gate's rising
+       arc is the same in both modes, so one tuning serves ``func`` and
+       ``shift``.
+     - Flat hold at FF on the TSI pins in both modes, with the lead
+       reported.
+     - open
+   * - R33
+     - At zero delay a register on a gated clock takes the old value of a
+       ``clk_sys`` register that changes at the same edge, as silicon does.
+       On the flop-made clock it took the new value. The plan's Phase
+       signals paragraph gives the old order as its reason.
+     - minor
+     - Keep the rule that such registers never change at an edge where the
+       capturing clock rises, and give the new reason in the plan.
+     - The bench's phase, TSI and gearbox runs on the gated RTL (sign-off's
+       bench passed on it before any layout).
+     - open
+   * - R34
+     - The constraints assert the gated waveform (``-edges``). The timer
+       would pass an enable that is one count off or one that fires during
+       an alignment hold.
+     - moderate
+     - An assertion in the clocking unit that each gate output rises only
+       where ``sys_count`` becomes 0 or 2 (``div2``) or 0 (``div4``), never
+       while it is held at 3.
+     - The bench's alignment run at every divider phase, with the
+       assertion on.
+     - open
+   * - R35
+     - While the enable is unknown the gate output is unknown in every high
+       phase of ``clk_sys``, as the divider flop's was. The kit's gate model
+       is a primitive latch that the bench's compiler does not accept for
+       netlist runs.
+     - minor
+     - The alignment loads a known count before the aligned edge, as now. A
+       behavioural gate model goes with the project's netlist runs.
+     - Four-state netlist run from unknown that asserts all 14 gate outputs
+       known from the aligned edge on.
+     - open
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420
