@@ -1,10 +1,12 @@
-// Top clocking: dividers, clock muxes, phase signals and reset synchronizers
+// Top clocking: divider, clock gates, phase signals and reset synchronizers
 //
-// div2 and div4 leave divider flops on clk_sys and pass a clock mux, whose
-// shift leg carries clk_sys through a delay matched to the flop, so both
-// modes keep one insertion delay. Every phase output is a register of its
-// own. Each reset is synchronized in its clock and registered once more;
-// the core reset never reaches the dividers or the phase registers.
+// div2 and div4 are clk_sys passed by clock gates that the divider enables
+// on every second and fourth edge, and test_mode opens them in shift. The
+// top's own trees start at one pair of gates, and each partition gets three
+// gates of its own beside its clock pins, the clk_sys one always open, so
+// that its three pins see one cell. Every phase output is a register of its
+// own. Each reset is synchronized in its clock and registered once more; the
+// core reset never reaches the divider or the phase registers.
 module orewa_clocking (
   input  logic       clk_sys,
   input  logic       sys_rst_n,
@@ -13,6 +15,9 @@ module orewa_clocking (
   input  logic       test_mode,
   output logic       clk_div2,
   output logic       clk_div4,
+  output logic [3:0] port_clk_sys,
+  output logic [3:0] port_clk_div2,
+  output logic [3:0] port_clk_div4,
   output logic       rst_sys_n,
   output logic       rst_div2_n,
   output logic       rst_div4_n,
@@ -21,51 +26,63 @@ module orewa_clocking (
   output logic       div2_phase
 );
 
-  logic div2_flop;
-  logic div4_flop;
+  logic div2_enable;
+  logic div4_enable;
   logic [1:0] count_next;
   logic phase_load;
-  logic clk_sys_div2_leg;
-  logic clk_sys_div4_leg;
   logic rst_sys_sync_n;
   logic rst_div2_sync_n;
   logic rst_div4_sync_n;
   logic rst_axi_sync_n;
 
-  // Dividers
+  // Divider
   orewa_divider u_divider (
     .clk_sys(clk_sys),
     .div_align_pulse(div_align_pulse),
-    .div2_flop(div2_flop),
-    .div4_flop(div4_flop),
+    .div2_enable(div2_enable),
+    .div4_enable(div4_enable),
     .count_next(count_next),
     .phase_load(phase_load)
   );
 
-  // Clock muxes with the matched shift leg
-  orewa_clock_delay u_div2_delay (
+  // Gates of the top's own trees
+  orewa_clock_gate u_div2_gate (
     .clk_in(clk_sys),
-    .clk_out(clk_sys_div2_leg)
-  );
-
-  orewa_clock_mux u_div2_mux (
-    .clk_a(div2_flop),
-    .clk_b(clk_sys_div2_leg),
-    .select_b(test_mode),
+    .enable(div2_enable),
+    .test_enable(test_mode),
     .clk_out(clk_div2)
   );
 
-  orewa_clock_delay u_div4_delay (
+  orewa_clock_gate u_div4_gate (
     .clk_in(clk_sys),
-    .clk_out(clk_sys_div4_leg)
-  );
-
-  orewa_clock_mux u_div4_mux (
-    .clk_a(div4_flop),
-    .clk_b(clk_sys_div4_leg),
-    .select_b(test_mode),
+    .enable(div4_enable),
+    .test_enable(test_mode),
     .clk_out(clk_div4)
   );
+
+  // Gates beside each partition's clock pins
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    orewa_clock_gate u_sys_gate (
+      .clk_in(clk_sys),
+      .enable(1'b1),
+      .test_enable(1'b0),
+      .clk_out(port_clk_sys[port])
+    );
+
+    orewa_clock_gate u_div2_gate (
+      .clk_in(clk_sys),
+      .enable(div2_enable),
+      .test_enable(test_mode),
+      .clk_out(port_clk_div2[port])
+    );
+
+    orewa_clock_gate u_div4_gate (
+      .clk_in(clk_sys),
+      .enable(div4_enable),
+      .test_enable(test_mode),
+      .clk_out(port_clk_div4[port])
+    );
+  end
 
   // Phase registers
   always_ff @(posedge clk_sys) begin

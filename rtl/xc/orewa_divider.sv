@@ -1,16 +1,17 @@
-// Divide-by-2 and divide-by-4 clock flops on clk_sys, phased by div_align_pulse
+// Divide-by-2 and divide-by-4 clock enables on clk_sys, phased by div_align_pulse
 //
 // A two-bit count gives the clk_sys cycle within a div4 cycle (0 starts at a
-// div4 rising edge), and the two clock flops decode its next value. The
-// core reset does not touch any of it. A rising edge of the registered
+// div4 rising edge), and the two enables decode its next value for the clock
+// gates, whose latches take it in the low phase before that edge. The core
+// reset does not touch any of it. A rising edge of the registered
 // div_align_pulse lets the dividers run to the end of their div4 cycle and
 // hold there (both clocks low) until the aligned edge, four clk_sys edges
 // after the edge that first samples the pulse, so no cycle is ever shortened.
 module orewa_divider (
   input  logic       clk_sys,
   input  logic       div_align_pulse,
-  output logic       div2_flop,
-  output logic       div4_flop,
+  output logic       div2_enable,
+  output logic       div4_enable,
   output logic [1:0] count_next,
   output logic       phase_load
 );
@@ -61,9 +62,11 @@ module orewa_divider (
 
   always_ff @(posedge clk_sys) begin
     count <= count_next;
-    div2_flop <= ~count_next[0];
-    div4_flop <= ~count_next[1];
   end
+
+  // Gate enables for the cycle that the next edge starts
+  assign div2_enable = ~count_next[0];
+  assign div4_enable = (count_next == 2'd0);
 
   // The div2 phase register loads at the aligned edge. This flag changes
   // only on clk_sys edges that are never div2 rising edges, so the

@@ -65,6 +65,9 @@ module orewa_xc (
 
   logic clk_div2;
   logic clk_div4;
+  logic [3:0] port_clk_sys;
+  logic [3:0] port_clk_div2;
+  logic [3:0] port_clk_div4;
   logic rst_sys_n;
   logic rst_div2_n;
   logic rst_div4_n;
@@ -116,6 +119,9 @@ module orewa_xc (
     .test_mode(test_mode),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
+    .port_clk_sys(port_clk_sys),
+    .port_clk_div2(port_clk_div2),
+    .port_clk_div4(port_clk_div4),
     .rst_sys_n(rst_sys_n),
     .rst_div2_n(rst_div2_n),
     .rst_div4_n(rst_div4_n),
@@ -207,9 +213,9 @@ module orewa_xc (
 
   // Port partitions
   orewa_port u_port0 (
-    .clk_sys(clk_sys),
-    .clk_div2(clk_div2),
-    .clk_div4(clk_div4),
+    .clk_sys(port_clk_sys[0]),
+    .clk_div2(port_clk_div2[0]),
+    .clk_div4(port_clk_div4[0]),
     .ctl_rst_n(sys_rst_n),
     .ctl_slot(ctl_slot[0]),
     .ctl_commit(ctl_commit[0]),
@@ -244,9 +250,9 @@ module orewa_xc (
   );
 
   orewa_port u_port1 (
-    .clk_sys(clk_sys),
-    .clk_div2(clk_div2),
-    .clk_div4(clk_div4),
+    .clk_sys(port_clk_sys[1]),
+    .clk_div2(port_clk_div2[1]),
+    .clk_div4(port_clk_div4[1]),
     .ctl_rst_n(sys_rst_n),
     .ctl_slot(ctl_slot[1]),
     .ctl_commit(ctl_commit[1]),
@@ -281,9 +287,9 @@ module orewa_xc (
   );
 
   orewa_port u_port2 (
-    .clk_sys(clk_sys),
-    .clk_div2(clk_div2),
-    .clk_div4(clk_div4),
+    .clk_sys(port_clk_sys[2]),
+    .clk_div2(port_clk_div2[2]),
+    .clk_div4(port_clk_div4[2]),
     .ctl_rst_n(sys_rst_n),
     .ctl_slot(ctl_slot[2]),
     .ctl_commit(ctl_commit[2]),
@@ -318,9 +324,9 @@ module orewa_xc (
   );
 
   orewa_port u_port3 (
-    .clk_sys(clk_sys),
-    .clk_div2(clk_div2),
-    .clk_div4(clk_div4),
+    .clk_sys(port_clk_sys[3]),
+    .clk_div2(port_clk_div2[3]),
+    .clk_div4(port_clk_div4[3]),
     .ctl_rst_n(sys_rst_n),
     .ctl_slot(ctl_slot[3]),
     .ctl_commit(ctl_commit[3]),
