@@ -2,8 +2,9 @@
 
 # Clocks
 create_clock -name clk_sys -period 888.9 [get_ports clk_sys]
-create_clock -name div2 -period 1777.8 [get_ports clk_div2]
-create_clock -name div4 -period 3555.6 [get_ports clk_div4]
+# The top's clock gates pass one clk_sys high phase of each divided cycle
+create_clock -name div2 -period 1777.8 -waveform {0 444.45} [get_ports clk_div2]
+create_clock -name div4 -period 3555.6 -waveform {0 444.45} [get_ports clk_div4]
 create_clock -name rx_clk -period 1221.3 [get_ports rx_clk]
 
 # Functional mode: the rx clock mux passes rx_clk and every scan flop takes D

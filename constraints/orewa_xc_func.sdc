@@ -1,11 +1,11 @@
 # Orewa-XC top, functional mode (ps, fF)
 
-source [file join [file dirname [info script]] orewa_xc_dividers.sdc]
+source [file join [file dirname [info script]] orewa_xc_gates.sdc]
 
 # Core clock and its divided clocks
 create_clock -name clk_sys -period 888.9 [get_ports clk_sys]
-create_generated_clock -name div2 -source [get_ports clk_sys] -divide_by 2 $div2_mux_out
-create_generated_clock -name div4 -source [get_ports clk_sys] -divide_by 4 $div4_mux_out
+create_generated_clock -name div2 -source [get_ports clk_sys] -edges {1 2 5} $div2_gate_out
+create_generated_clock -name div4 -source [get_ports clk_sys] -edges {1 2 9} $div4_gate_out
 
 # Framer clocks, one for each partition
 foreach port {0 1 2 3} {
@@ -13,7 +13,7 @@ foreach port {0 1 2 3} {
 }
 
 # Mode
-# Functional mode: the divider clock muxes pass the divider flops
+# Functional mode: the clock gates follow the divider's enables
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: every scan flop takes its D input
 set_case_analysis 0 [get_ports scan_en]

@@ -1,12 +1,12 @@
 # Orewa-XC top, scan shift mode (ps, fF)
 
-source [file join [file dirname [info script]] orewa_xc_dividers.sdc]
+source [file join [file dirname [info script]] orewa_xc_gates.sdc]
 
-# One 200 MHz shift clock under the three functional names. The divider
-# muxes pass clk_sys in this mode, so div2 and div4 follow it edge for edge.
+# One 200 MHz shift clock under the three functional names. test_mode opens
+# every clock gate in this mode, so div2 and div4 follow it edge for edge.
 create_clock -name clk_sys -period 5000 [get_ports clk_sys]
-create_generated_clock -name div2 -source [get_ports clk_sys] -divide_by 1 $div2_mux_out
-create_generated_clock -name div4 -source [get_ports clk_sys] -divide_by 1 $div4_mux_out
+create_generated_clock -name div2 -source [get_ports clk_sys] -divide_by 1 $div2_gate_out
+create_generated_clock -name div4 -source [get_ports clk_sys] -divide_by 1 $div4_gate_out
 
 # Framer clocks
 # Each partition passes its own clk_sys pin to its framer-side flops in this

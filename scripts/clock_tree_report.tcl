@@ -38,20 +38,15 @@ set sink_cells {*_ASAP7_75t_*}
 # A register's clocks are those that reach its pin, so a div2 register is
 # not counted under clk_sys as well.
 
-# The two divider flops at the end of the clk_sys trunk are the sources of
-# div2 and div4, not sinks of a clk_sys tree. They are clocked well ahead of
-# every register on purpose, and counting them would read their lead as
-# clk_sys skew. Their data paths stay timed in sign-off.
-set divider_sources {*u_divider.div2_flop* *u_divider.div4_flop*}
+# The clock gates are the sources of div2 and div4, not registers, and
+# those beside the partitions are clocked ahead of every register on
+# purpose. Their enables stay timed in sign-off.
+set gate_cells {ICG*}
 set latencies [dict create]
 foreach pin [all_registers -clock_pins] {
   if {![string match $sink_cells [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[string match $gate_cells [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set name [get_full_name $pin]
-  set source 0
-  foreach pattern $divider_sources {
-    set source [expr {$source || [string match $pattern $name]}]
-  }
-  if {$source} continue
   set where [expr {$level eq "partition" ? "partition" : "top"}]
   foreach instance $partitions {
     if {[string first "$instance/" $name] == 0} {

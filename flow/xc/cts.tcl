@@ -31,15 +31,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/xc/cts_common.tcl
 
-# Clock pins of macros and partitions
-# The tree builder puts macros and hardened blocks on a tree of their own,
-# whose arrival nothing ties to the register trees. Their clock pins leave
-# the network while the trees are built and get chains of their own after.
+# Clock pins of macros and of the partitions' clock gates
+# The tree builder puts macros on a tree of their own, whose arrival nothing
+# ties to the register trees. Their clock pins, and those of the gates beside
+# each partition, leave the network while the trees are built and get chains
+# of their own after.
 set held {}
 foreach inst [$block getInsts] {
   switch -glob -- [[$inst getMaster] getName] {
     fakeram7_* { set pins {clk} }
-    orewa_port { set pins {clk_sys clk_div2 clk_div4} }
+    ICG* {
+      if {![string match *g_port* [$inst getName]]} continue
+      $inst setDoNotTouch 0
+      set pins {CLK}
+    }
     default { continue }
   }
   foreach pin $pins {
@@ -48,7 +53,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "cts: [expr {[llength $held] / 2}] macro and partition clock pins held out of the trees"
+puts "cts: [expr {[llength $held] / 2}] macro and partition gate clock pins held out of the trees"
 
 # Steps
 source flow/xc/cts_trunk.tcl

@@ -28,8 +28,9 @@ proc model_insertion {} {
 }
 set partition_insertion [model_insertion]
 
-# Each held pin gets a chain of its own: a buffer beside the source, and more
-# on the way every 70 um, the last beside the pin.
+# Each held pin gets a chain of its own from clk_sys: a buffer beside the
+# source, and more on the way every 70 um, the last beside the pin. The
+# chain of a partition's gate is aimed at the partition pin behind it.
 set chain_buffer BUFx12f_ASAP7_75t_SL
 set chain_step 70.0
 unset_dont_use $chain_buffer
@@ -56,18 +57,25 @@ proc drive_pin {iterm net prefix {first_buffer ""}} {
   return "[$first getName]/A"
 }
 
-set sources [dict create clk_sys $trunk_net clk_div2 $div2_net clk_div4 $div4_net]
 set div4_first [lmap term [net_loads $div4_net] { iterm_name $term }]
 set chains {}
 set tsi_macros {}
 set map_macros {}
 foreach {iterm net} $held {
   set inst [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
   switch -glob -- [[$inst getMaster] getName] {
-    orewa_port {
-      set first [drive_pin $iterm [dict get $sources $pin] clock_port]
-      lappend chains [list partition [iterm_name $iterm] $first]
+    ICG* {
+      set partition_pin ""
+      foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq "orewa_port"} {
+          set partition_pin [iterm_name $term]
+        }
+      }
+      if {$partition_pin eq ""} {
+        error "cts: [$inst getName] drives no partition pin"
+      }
+      set first [drive_pin $iterm $trunk_net clock_port]
+      lappend chains [list partition $partition_pin $first]
     }
     fakeram7_256x256 {
       lappend tsi_macros $iterm
@@ -117,7 +125,7 @@ foreach iterm $tsi_macros {
 lappend chains [list registers clk_sys "[$sys_root getName]/A"]
 lappend chains [list registers div4 $div4_first]
 
-# Scan shift beside the functional mode, for the TSI lead and the shift legs
+# Scan shift beside the functional mode, for the TSI lead
 read_sdc -mode func $sdc_file
 read_sdc -mode shift [env_list SDC_SHIFT]
 define_scene shift_slow -mode shift -liberty [env_list LIBS_SLOW]
@@ -135,31 +143,6 @@ foreach mode {shift func} {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -allow_congestion
 estimate_parasitics -global_routing
-
-# Shift legs
-# The delay cell on each mux's shift input is the one whose divided clock
-# comes nearest its functional arrival at the slow corner, so that the div2
-# registers keep the same lead against the TSI macros in both modes.
-set shift_leg_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-unset_dont_use $shift_leg_cells
-foreach {clock flop mux delay} $divider_paths {
-  set sample [expr {$clock eq "div2" ? $div2_pins : $div4_pins}]
-  set functional [mean_arrival $sample slow]
-  set best ""
-  set best_gap 1e9
-  $delay setDoNotTouch 0
-  foreach cell $shift_leg_cells {
-    $delay swapMaster [$db findMaster $cell]
-    set gap [expr {[mean_arrival $sample shift_slow] - $functional}]
-    if {abs($gap) < abs($best_gap)} {
-      set best $cell
-      set best_gap $gap
-    }
-  }
-  $delay swapMaster [$db findMaster $best]
-  $delay setDoNotTouch 1
-  puts [format "cts: %s shift leg %s, shift arrival %.1f ps from the functional one" $clock $best $best_gap]
-}
 
 # Aims, once every chain hangs on its source
 # The chains load the trunk end and the clock muxes, which moves the div2
@@ -340,4 +323,8 @@ foreach chain $chains {
     lappend leads [format %.1f [expr {[mean_arrival $sample $scene] - [arrival $name $scene]}]]
   }
   puts "cts: lead of $name over its channel registers, slow fast shift_slow shift_fast: $leads"
+}
+
+foreach gate $clock_gates {
+  $gate setDoNotTouch 1
 }

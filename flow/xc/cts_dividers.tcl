@@ -1,67 +1,45 @@
-# Divider flops, their inverters and the clock muxes: the div2 and div4 sources
+# Clock gates: the div2 and div4 sources
 
-# SLVT divider path
-# The flop, the inverter behind it and the mux took 140 ps of the div2
-# budget in RVT at the slow corner. Their strongest SLVT twins take about
-# half. The shift leg's delay cell is chosen again once the trees stand.
+# SLVT gates
+# Every gate takes the same strong SLVT cell, so that the three gates of a
+# partition match at every corner. Those beside the partitions stay free
+# until their chains stand.
 set db [ord::get_db]
-set divider_flop_cell SDFHx4_ASAP7_75t_SL
-set divider_inverter_cell INVx3_ASAP7_75t_SL
-set divider_mux_cell AO22x2_ASAP7_75t_SL
+set gate_cell ICGx4DC_ASAP7_75t_SL
 
-proc mux_of {clock} {
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $gate_cell]
+    $inst setDoNotTouch [expr {![string match *g_port* [$inst getName]]}]
+    lappend clock_gates $inst
+  }
+}
+if {[llength $clock_gates] != 14} {
+  error "cts: [llength $clock_gates] clock gates found, not 14"
+}
+
+proc gate_of {clock} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "u_clocking.*${clock}_mux" [$inst getName]] && [string match AO22* [[$inst getMaster] getName]]} {
+    if {[regexp "u_clocking.*u_${clock}_gate" [$inst getName]] && ![string match *g_port* [$inst getName]]
+        && [string match ICG* [[$inst getMaster] getName]]} {
       return $inst
     }
   }
-  error "cts: no clock mux for $clock"
+  error "cts: no clock gate for $clock"
 }
 
-proc inst_by_pattern {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      return $inst
-    }
-  }
-  error "cts: no cell matches $pattern"
-}
-
-set divider_paths {}
-foreach clock {div2 div4} {
-  set flop [inst_by_pattern "u_divider\\.${clock}_flop"]
-  set mux [mux_of $clock]
-  set delay [inst_by_pattern "u_${clock}_delay"]
-  foreach cell [list $flop $mux $delay] {
-    $cell setDoNotTouch 0
-  }
-  $flop swapMaster [$db findMaster $divider_flop_cell]
-  foreach load [net_loads [[$flop findITerm QN] getNet]] {
-    set cell [$load getInst]
-    if {[string match INV* [[$cell getMaster] getName]]} {
-      $cell setDoNotTouch 0
-      $cell swapMaster [$db findMaster $divider_inverter_cell]
-      $cell setDoNotTouch 1
-    }
-  }
-  $mux swapMaster [$db findMaster $divider_mux_cell]
-  foreach cell [list $flop $mux $delay] {
-    $cell setDoNotTouch 1
-  }
-  lappend divider_paths $clock $flop $mux $delay
-}
-
-# Each mux is a weak AO22 cell whose delay grows fast with its load, so it
-# drives one strong buffer, and the tree and the partition and map chains
-# hang behind that.
+# Each of the top's gates drives one strong buffer, and the tree and the
+# map chains hang behind that.
 proc root_buffer {net cell} {
   global buffer_count
   set loads [lmap term [net_loads $net] { iterm_name $term }]
   incr buffer_count
   unset_dont_use $cell
   insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_place [net_driver $net]] \
-    -buffer_name clock_mux_root_$buffer_count -net_name clock_mux_root_$buffer_count
+    -buffer_name clock_gate_root_$buffer_count -net_name clock_gate_root_$buffer_count
   [[driver_of [iterm_of [lindex $loads 0]]] findITerm Y] getNet
 }
-set div2_net [root_buffer [[[mux_of div2] findITerm Y] getNet] BUFx24_ASAP7_75t_SL]
-set div4_net [root_buffer [[[mux_of div4] findITerm Y] getNet] BUFx16f_ASAP7_75t_SL]
+set div2_net [root_buffer [[[gate_of div2] findITerm GCLK] getNet] BUFx24_ASAP7_75t_SL]
+set div4_net [root_buffer [[[gate_of div4] findITerm GCLK] getNet] BUFx16f_ASAP7_75t_SL]

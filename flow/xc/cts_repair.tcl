@@ -12,7 +12,7 @@ while {[llength $nets]} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || [dict exists $kept [$inst getName]]} continue
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master] || [regexp {u_div[24]_(delay|mux)|u_divider\.div[24]_flop} [$inst getName]]} {
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
         $inst setDoNotTouch 1
         dict set kept [$inst getName] 1
         foreach output [$inst getITerms] {

@@ -58,17 +58,19 @@ foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 set trunk_net [trunk_end]
-puts [format "cts: clk_sys trunk of %d %s from x %.1f to the dividers at (%.1f, %.1f) um" \
+puts [format "cts: clk_sys trunk of %d %s from x %.1f to the top's clock gates at (%.1f, %.1f) um" \
   $trunk_buffers $trunk_buffer $pin_x $middle_x $middle_y]
 
-# At the end of the trunk stand the divider flops and the shift legs of
-# their clock muxes, so that both divided clocks start together in both
-# modes. Every other clk_sys register hangs on a tree of its own.
+# At the end of the trunk stand the top's two clock gates, so that both
+# divided clocks start together. Every clk_sys register, the divider's
+# among them, hangs on a tree of its own, which is clocked after the
+# partitions' gates, so that no gate sees its enable change before its
+# latch closes.
 set divider_sinks {}
 set register_sinks {}
 foreach iterm [net_loads $trunk_net] {
   set name [[$iterm getInst] getName]
-  if {[regexp {u_divider\.div[24]_flop|u_div[24]_delay} $name]} {
+  if {[regexp {u_div[24]_gate} $name]} {
     lappend divider_sinks [iterm_name $iterm]
   } else {
     lappend register_sinks [iterm_name $iterm]
@@ -79,4 +81,4 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_sinks -locatio
   -buffer_name clock_sys_root_$buffer_count -net_name clock_sys_root_$buffer_count
 set sys_root [driver_of [iterm_of [lindex $register_sinks 0]]]
 set sys_net [[$sys_root findITerm Y] getNet]
-puts "cts: [llength $divider_sinks] divider sinks on the trunk, [llength $register_sinks] clk_sys registers behind [$sys_root getName]"
+puts "cts: [llength $divider_sinks] clock gates on the trunk, [llength $register_sinks] clk_sys registers behind [$sys_root getName]"

@@ -216,13 +216,14 @@ place_macro -macro_name [$east_bank getName] -orientation R0 \
 $west_bank setPlacementStatus FIRM
 $east_bank setPlacementStatus FIRM
 
-# Dividers in the middle of the band
-# The div2 and div4 trees start at the divider clock muxes, so the divider
-# flops, delays and muxes are held in a small region from which the trees
-# reach the four partitions alike.
+# Divider and the top's clock gates in the middle of the band
+# The top's div2 and div4 trees start at these gates, so the divider and the
+# gates are held in a small region from which the trees reach the TSI row
+# and the band alike.
 set divider_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_clocking.*(u_div[24]_|u_divider)} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[regexp {u_clocking.*(u_div[24]_gate|u_divider)} [$inst getName]] && ![string match *g_port* [$inst getName]] \
+      && ![[$inst getMaster] isBlock]} {
     lappend divider_cells $inst
   }
 }
@@ -241,10 +242,45 @@ foreach inst $divider_cells {
   $divider_group addInst $inst
 }
 
-# The shift leg of each clock mux is a chain of kit delay cells matched to
-# the divider flop, so repair must not resize or remove them.
-foreach inst $divider_cells {
-  if {[regexp {u_div[24]_(delay|mux)} [$inst getName]]} {
+# Clock gates beside each partition's clock pins
+# Each partition's three gates stand in a small region just north of its
+# clock pins, so that the gate outputs are short and alike.
+set gate_count 0
+foreach partition $partitions {
+  set gates {}
+  set pin_x {}
+  foreach pin {clk_sys clk_div2 clk_div4} {
+    set iterm [$partition findITerm $pin]
+    set net [$iterm getNet]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        lappend gates [$term getInst]
+      }
+    }
+    set box [$iterm getBBox]
+    lappend pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  if {[llength $gates] != 3} {
+    error "floorplan: [$partition getName] has [llength $gates] clock gates on its pins, not 3"
+  }
+  set gate_x [expr {([tcl::mathop::+ {*}$pin_x]) / 3.0}]
+  set gate_box [list [snap [expr {$gate_x - $box_width / 2.0}] $site_width] [snap [expr {$partition_top + 2 * $row_height}] $row_height] \
+    [snap [expr {$gate_x + $box_width / 2.0}] $site_width] [snap [expr {$partition_top + 2 * $row_height + $box_height}] $row_height]]
+  set gate_region [odb::dbRegion_create $block "[$partition getName]_gates"]
+  $gate_region setRegionType INCLUSIVE
+  odb::dbBox_create $gate_region {*}[lmap value $gate_box {dbu $value}]
+  set gate_group [odb::dbGroup_create $gate_region "[$partition getName]_gates"]
+  foreach gate $gates {
+    $gate_group addInst $gate
+  }
+  incr gate_count 3
+  puts "floorplan: [$partition getName] clock gates held in $gate_box"
+}
+
+# Every clock gate keeps its cell, because the three of a partition match
+# one another and repair must not resize one of them.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
 }

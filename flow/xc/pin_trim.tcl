@@ -4,7 +4,8 @@
 # partition drift up to 14 ps apart (working build of 7a1fd1d, flat clock
 # tree check at SS), against the 10 ps that the partition's inter-clock
 # hold margin counts on. Here every cell that drives one partition pin
-# alone (the chain from the pin back to the first net with other loads)
+# alone (the chain from the pin back through its clock gate to the first net
+# with other loads)
 # may take another threshold voltage of the same cell, which keeps its
 # footprint, its pins and its routes. Cell by cell, twice over, each takes
 # the one that keeps the three pins closest at both corners without
@@ -23,6 +24,10 @@ proc trim_chain {iterm} {
     set driver [net_driver $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^(BUF|HB|INV|CKINV)\S*_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} break
     lappend cells $inst
     set inputs [lmap term [$inst getITerms] { if {![$term isInputSignal]} continue; set term }]

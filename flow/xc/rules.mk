@@ -7,7 +7,7 @@ XC_MACROS := fakeram7_256x256 fakeram7_128x64
 XC_RTL ?= rtl/orewa_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/xc/*.sv))
 XC_SDC_FUNC := constraints/orewa_xc_func.sdc
 XC_SDC_SHIFT := constraints/orewa_xc_shift.sdc
-XC_SDC_ALL := $(XC_SDC_FUNC) $(XC_SDC_SHIFT) constraints/orewa_xc_common.sdc constraints/orewa_xc_dividers.sdc
+XC_SDC_ALL := $(XC_SDC_FUNC) $(XC_SDC_SHIFT) constraints/orewa_xc_common.sdc constraints/orewa_xc_gates.sdc
 XC_SETTINGS := flow/xc/settings.tcl flow/common/open.tcl flow/common/report.tcl
 
 # Partition views

@@ -28,11 +28,10 @@ set top_strap_pitch 10.8
 # as at the slow one (run W1: 71.7 ps at TT, 74.2 at SS): the aim is the
 # typical corner's 60 ps limit less a margin for the estimates.
 set clock_sink_slew 55
-# Extracted, a lead of 80 came out as 89 ps and left the top's clk_sys
-# registers 127 ps ahead of the partitions' (run V1). A lead of 50 left a
-# spacing marker on the wide trunk wire beside the dividers that routing
-# the net again did not clear (run V2), so the lead stays at 80.
-set clock_sys_lead 80
+# With gated division the partitions' registers lie near the top's div2
+# mean, so the top's clk_sys registers lead it by 30 ps only, which keeps
+# them under 350 ps and within the skew limit of the partitions'.
+set clock_sys_lead 30
 
 # Routing
 set min_routing_layer M2
