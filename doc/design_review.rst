@@ -13,7 +13,8 @@ checkout), which runs sign-off's bench, gate simulation and every other
 check at both levels and then the project's own checks; X1 and P1 are the
 first placed runs. R30 to R35 were found by working the gated division of
 the plan's clock trees through a small model netlist in the timer and the
-simulator, before that structure was built. They are open until it is.
+simulator, before that structure was built; their states name run G1, its
+first layout, which sign-off has not judged as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -353,23 +354,25 @@ simulator, before that structure was built. They are open until it is.
        8 ps of hold uncertainty. A miss makes that partition's ``div2`` rise
        one ``clk_sys`` cycle early, or gives a runt pulse.
      - serious
-     - Clock the divider no earlier than the latest gate, from the end of a
-       partition chain or a matched chain. In the model that gave +95.4 ps
-       at SS and +50.5 ps at FF, with 568 ps of setup slack left.
+     - Clock the divider no earlier than the latest gate. Its registers
+       hang on the top's ``clk_sys`` tree, which is aimed 30 ps ahead of
+       the top's ``div2`` registers and so after every gate (in the model,
+       a late divider gave +95.4 ps at SS and +50.5 ps at FF).
      - Clock-gating setup and hold of all 14 gates at SS and FF in both
        modes, and a netlist simulation through a re-alignment asserting
        that all five ``div2`` gates rise in one cycle.
-     - open
+     - fixed in the flow; G1's own timing, gating checks included, meets
+       hold (+9.0 ps); sign-off and the netlist simulation not run
    * - R31
      - Synthesis turns a gate whose enable is tied high into a wire. The
        partition's ``clk_sys`` pin then arrives one gate delay (25.0 ps at
        SS, 14.2 ps at FF in the model) ahead of its divided pins, which
        breaks the 10 ps window and the 24 ps inter-clock hold margin.
      - serious
-     - Keep all 14 gates and their tie cells through synthesis by name.
-     - A netlist query after synthesis and after each ECO that finds 14
-       gates, four of them with the enable tied high.
-     - open
+     - Keep every gate through synthesis by a ``dont_touch`` attribute
+       in the gate wrapper.
+     - The clock-tree step stops unless it finds 14 gates.
+     - fixed (G1's netlist holds 14)
    * - R32
      - The gate is about 60 ps (SS) and 35 ps (FF) faster than the divider
        path, so the top's ``div2`` registers move earlier and the TSI macro
@@ -381,7 +384,8 @@ simulator, before that structure was built. They are open until it is.
        ``shift``.
      - Flat hold at FF on the TSI pins in both modes, with the lead
        reported.
-     - open
+     - open: in G1 the leads of ``I_0`` and ``E_0`` are 40.6 and 53.5 ps
+       at FF, against 70
    * - R33
      - At zero delay a register on a gated clock takes the old value of a
        ``clk_sys`` register that changes at the same edge, as silicon does.
@@ -390,9 +394,8 @@ simulator, before that structure was built. They are open until it is.
      - minor
      - Keep the rule that such registers never change at an edge where the
        capturing clock rises, and give the new reason in the plan.
-     - The bench's phase, TSI and gearbox runs on the gated RTL (sign-off's
-       bench passed on it before any layout).
-     - open
+     - The bench's phase, TSI and gearbox runs on the gated RTL.
+     - passed (sign-off's bench, mutants and coverage on 19bdd1d)
    * - R34
      - The constraints assert the gated waveform (``-edges``). The timer
        would pass an enable that is one count off or one that fires during

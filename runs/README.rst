@@ -276,9 +276,21 @@ beside each run that decided something.
      - 4,587 / 93,138 die
      - 12,666 / 56,393 placed
      - ``closing_run_w3.rst``
+   * - G1
+     - both
+     - 578c7d2
+     - GDS in the working build (gated division), judged on the flow's extraction by the clock tree check and the hold cell count
+     - +183.8 / +153.7 (flow)
+     - 0
+     - +7.3 / +9.0 (flow)
+     - 0
+     - clean
+     - 4,587 / 93,138 die
+     -
+     - ``gated_division_g1.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, and the clock-tree table of G1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
