@@ -46,7 +46,7 @@
   "bench": {
     "top": "orewa_tb",
     "files": [
-      "rtl/common/orewa_clock_delay.sv",
+      "rtl/common/orewa_clock_gate.sv",
       "rtl/xc/*.sv",
       "tb/macros/fakeram7_256x256.v",
       "tb/macros/fakeram7_128x64.v",
