@@ -288,9 +288,33 @@ beside each run that decided something.
      - 4,587 / 93,138 die
      -
      - ``gated_division_g1.rst``
+   * - G2
+     - ``orewa_xc``
+     - (not kept)
+     - GDS in the working build: clk_sys lead 40 ps and TSI chains from trunk taps; clock tree check passes, hold cells 5,565; taps taken out
+     - +148.1 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     -
+     - ``gated_division_g1.rst``
+   * - G3
+     - ``orewa_xc``
+     - see record
+     - GDS in the working build: clk_sys lead 40 ps; clock tree check passes on the flow's extraction
+     - +156.5 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     -
+     - ``gated_division_g1.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, and the clock-tree table of G1, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, and the clock-tree tables of G1 and G3, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.

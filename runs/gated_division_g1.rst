@@ -98,3 +98,70 @@ What G1 leaves open:
   waveform.
 - Review rows R34 (an assertion on the gate edges) and R35 (four-state
   netlist run) are not done.
+
+Runs G2 and G3
+--------------
+
+G2 tried two fixes on G1's layout: a ``clk_sys`` lead of 40 ps instead of
+30, and TSI chains that start on the trunk segment passing each macro, so
+that the western macros' chains are short enough for the lead. The leads
+at FF came out at 61.5 to 76.4 ps, but at SS those of pairs 0 and 1 fell to
+6.4 to 22.1 ps: their chains now hold long RVT delay cells, which slow down
+about twice from FF to SS while the ``div2`` tree slows by about 1.6. Hold
+repair then padded the macro inputs at SS, and the top's hold cells rose to
+5,565 (``div2`` to ``clk_sys`` 2,768). The clock tree check passed (G2
+column below). The trunk taps were taken out again, and G3 keeps only the
+lead of 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS, flow extraction
+     - G1
+     - G2
+     - G3
+     - limit
+   * - ``div2`` at the top's registers
+     - 338.4 to 383.4 ps
+     - 342.2 to 386.7 ps
+     - 338.6 to 380.4 ps
+     - 420
+   * - ``div2`` at the partitions' registers
+     - 364.4 to 381.8 ps
+     - 372.3 to 390.8 ps
+     - 360.5 to 384.3 ps
+     - 420
+   * - ``clk_sys`` at the top's registers
+     - 320.4 to 344.2 ps
+     - 322.0 to 340.1 ps
+     - 299.9 to 321.2 ps
+     - 350
+   * - ``clk_sys`` skew across the hierarchy
+     - 51.0 ps
+     - 54.5 ps
+     - 68.4 ps
+     - 100
+   * - spread of a partition's three pins
+     - up to 4.0 ps
+     - up to 2.2 ps
+     - up to 3.9 ps
+     - 10
+   * - top worst setup and hold (flow)
+     - +153.7, +9.0 ps
+     - +148.1, +5.6 ps
+     - +156.5, +9.1 ps
+     -
+   * - top hold cells
+     - 4,401
+     - 5,565
+     - 4,920
+     -
+
+G3 (working build of the commit that adds these lines, clock tree table
+in ``excerpts/clock_tree_G3.txt``) gives the top's ``clk_sys`` registers
+28.8 ps of margin and keeps ``div2`` 35.7 ps under its limit everywhere.
+Its TSI leads are G1's (``I_0`` 40.6 ps and ``E_0`` 53.5 ps at FF), and
+its hold cells differ from G1's in the ``div2`` to ``div2`` group (1,453
+against 1,679) and elsewhere by the scatter of repair; the rise against
+W3 stays untraced. The TSI chains of the western pair need a delay that
+tracks the ``div2`` tree across corners, which is the next step for R32.

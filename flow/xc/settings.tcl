@@ -29,9 +29,10 @@ set top_strap_pitch 10.8
 # typical corner's 60 ps limit less a margin for the estimates.
 set clock_sink_slew 55
 # With gated division the partitions' registers lie near the top's div2
-# mean, so the top's clk_sys registers lead it by 30 ps only, which keeps
-# them under 350 ps and within the skew limit of the partitions'.
-set clock_sys_lead 30
+# mean, so the top's clk_sys registers lead it by 40 ps only, which keeps
+# them under 350 ps and within the skew limit of the partitions'. A lead of
+# 30 left them 5.8 ps under the limit on extracted wires (run G1).
+set clock_sys_lead 40
 
 # Routing
 set min_routing_layer M2
