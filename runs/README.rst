@@ -302,7 +302,7 @@ beside each run that decided something.
      - ``gated_division_g1.rst``
    * - G3
      - ``orewa_xc``
-     - see record
+     - eff5847
      - GDS in the working build: clk_sys lead 40 ps; clock tree check passes on the flow's extraction
      - +156.5 (flow)
      - 0
