@@ -12,7 +12,11 @@ from the trunk (commits 19bdd1d and 578c7d2; the plan's Gated division).
 
 G1 is the working build of 578c7d2 (both levels from synthesis to GDS,
 8 threads), judged on the flow's own extraction by the project's clock tree
-check and hold cell count. Sign-off was not run on it as a whole.
+check and hold cell count. Sign-off was not run on it as a whole. A run of
+its slack, electrical, clocks and sdc groups on G1's build (``--only``)
+passed slack (42 of 42 items, both modes and all corners, the gates'
+clock-gating checks among them) and electrical (13 of 13); its clocks and
+sdc groups had not finished when this record was written.
 
 Clock tree check, SS, ``func``, flow extraction (``make
 checks-clock-tree-flat`` on G1):
