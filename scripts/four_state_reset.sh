@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of orewa_xc, on its RTL or on given netlists
-# Usage: four_state_reset.sh [NETLIST...]
+# Four-state reset simulation of orewa_xc, on its RTL or on given netlists:
+# no control output unknown after reset, and the 14 clock gates known and
+# at their rates once the divider is aligned
+# Usage: four_state_reset.sh [NETLIST...]; CHECK_SIM_ARGS adds plusargs
 set -uo pipefail
 
 fail() {
@@ -36,15 +38,18 @@ else
   fi
   printf '%s\n' "$@" >> "$out/files.f"
   design="netlists $*"
+  # the bench then names each clock gate by its flattened instance
+  echo "-D OREWA_NETLIST" >> "$out/files.f"
 fi
 echo tests/four_state/reset_tb.sv >> "$out/files.f"
 
 # Run
-$CHECK_SIM -f "$out/files.f" --top reset_tb --seed "${CHECK_SEED:-1}" > "$out/sim.log" 2>&1
+$CHECK_SIM -f "$out/files.f" --top reset_tb --seed "${CHECK_SEED:-1}" ${CHECK_SIM_ARGS:-} > "$out/sim.log" 2>&1
 status=$?
 grep -E '^(FAIL|     |four-state reset:)' "$out/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^PASS four-state reset' "$out/sim.log"; then
   grep -E -i -m5 '(error|fatal)' "$out/sim.log"
-  fail "$design, see $out/sim.log"
+  summary=$(grep -E '^four-state reset:' "$out/sim.log" | sed 's/^four-state reset: //' | paste -sd ';' -)
+  fail "$design: ${summary:-no summary}, see $out/sim.log"
 fi
-echo "PASS  four-state reset: no control output unknown after reset ($design)"
+echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known and at their rates ($design)"

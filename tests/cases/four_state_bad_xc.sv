@@ -1,4 +1,5 @@
-// orewa_xc ports with one control output left undriven
+// orewa_xc ports with one control output left undriven, and the fourteen
+// clock gates under the names a netlist gives them, enabled as in the design
 module orewa_xc (
   input  logic         clk_sys,
   input  logic         sys_rst_n,
@@ -62,6 +63,35 @@ module orewa_xc (
   output logic [5:0]   tx_pair_3,
   output logic [3:0]   tx_valid_3
 );
+
+  // Divider: loaded by div_align_pulse, then counting
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic div2_enable;
+  logic div4_enable;
+
+  assign count_next = div_align_pulse ? 2'd0 : count + 2'd1;
+  assign div2_enable = ~count_next[0];
+  assign div4_enable = (count_next == 2'd0);
+
+  always_ff @(posedge clk_sys) begin
+    count <= count_next;
+  end
+
+  ICGx2_ASAP7_75t_R \u_clocking.u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[0].u_sys_gate.u_gate  (.CLK(clk_sys), .ENA(1'b1), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[0].u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[0].u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[1].u_sys_gate.u_gate  (.CLK(clk_sys), .ENA(1'b1), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[1].u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[1].u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[2].u_sys_gate.u_gate  (.CLK(clk_sys), .ENA(1'b1), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[2].u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[2].u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_sys_gate.u_gate  (.CLK(clk_sys), .ENA(1'b1), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
 
   // Every output held low but s_axi_bvalid, which nothing drives
   assign scan_out = '0;

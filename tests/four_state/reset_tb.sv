@@ -132,6 +132,89 @@ module reset_tb;
     endcase
   endfunction
 
+  // Clock gate outputs: the top's div2 and div4 gates and the three gates of
+  // each partition. From the end of the alignment wait on, each is sampled
+  // in both phases of clk_sys, must never be unknown, and must rise once
+  // every 1 (clk_sys), 2 (div2) or 4 (div4) clk_sys cycles in the window in
+  // which the control outputs are checked. A netlist keeps each gate under
+  // its flattened, escaped instance name.
+  localparam int GATE_COUNT = 14;
+  string gate_name [GATE_COUNT] = '{
+    "u_div2_gate",
+    "u_div4_gate",
+    "g_port[0].u_sys_gate",
+    "g_port[0].u_div2_gate",
+    "g_port[0].u_div4_gate",
+    "g_port[1].u_sys_gate",
+    "g_port[1].u_div2_gate",
+    "g_port[1].u_div4_gate",
+    "g_port[2].u_sys_gate",
+    "g_port[2].u_div2_gate",
+    "g_port[2].u_div4_gate",
+    "g_port[3].u_sys_gate",
+    "g_port[3].u_div2_gate",
+    "g_port[3].u_div4_gate"};
+  int gate_period [GATE_COUNT] = '{2, 4, 1, 2, 4, 1, 2, 4, 1, 2, 4, 1, 2, 4};
+  wire [GATE_COUNT-1:0] gate_out;
+`ifdef OREWA_NETLIST
+  assign gate_out[0] = dut.\u_clocking.u_div2_gate.u_gate .GCLK;
+  assign gate_out[1] = dut.\u_clocking.u_div4_gate.u_gate .GCLK;
+  assign gate_out[2] = dut.\u_clocking.g_port[0].u_sys_gate.u_gate .GCLK;
+  assign gate_out[3] = dut.\u_clocking.g_port[0].u_div2_gate.u_gate .GCLK;
+  assign gate_out[4] = dut.\u_clocking.g_port[0].u_div4_gate.u_gate .GCLK;
+  assign gate_out[5] = dut.\u_clocking.g_port[1].u_sys_gate.u_gate .GCLK;
+  assign gate_out[6] = dut.\u_clocking.g_port[1].u_div2_gate.u_gate .GCLK;
+  assign gate_out[7] = dut.\u_clocking.g_port[1].u_div4_gate.u_gate .GCLK;
+  assign gate_out[8] = dut.\u_clocking.g_port[2].u_sys_gate.u_gate .GCLK;
+  assign gate_out[9] = dut.\u_clocking.g_port[2].u_div2_gate.u_gate .GCLK;
+  assign gate_out[10] = dut.\u_clocking.g_port[2].u_div4_gate.u_gate .GCLK;
+  assign gate_out[11] = dut.\u_clocking.g_port[3].u_sys_gate.u_gate .GCLK;
+  assign gate_out[12] = dut.\u_clocking.g_port[3].u_div2_gate.u_gate .GCLK;
+  assign gate_out[13] = dut.\u_clocking.g_port[3].u_div4_gate.u_gate .GCLK;
+`else
+  assign gate_out[0] = dut.u_clocking.u_div2_gate.u_gate.GCLK;
+  assign gate_out[1] = dut.u_clocking.u_div4_gate.u_gate.GCLK;
+  assign gate_out[2] = dut.u_clocking.g_port[0].u_sys_gate.u_gate.GCLK;
+  assign gate_out[3] = dut.u_clocking.g_port[0].u_div2_gate.u_gate.GCLK;
+  assign gate_out[4] = dut.u_clocking.g_port[0].u_div4_gate.u_gate.GCLK;
+  assign gate_out[5] = dut.u_clocking.g_port[1].u_sys_gate.u_gate.GCLK;
+  assign gate_out[6] = dut.u_clocking.g_port[1].u_div2_gate.u_gate.GCLK;
+  assign gate_out[7] = dut.u_clocking.g_port[1].u_div4_gate.u_gate.GCLK;
+  assign gate_out[8] = dut.u_clocking.g_port[2].u_sys_gate.u_gate.GCLK;
+  assign gate_out[9] = dut.u_clocking.g_port[2].u_div2_gate.u_gate.GCLK;
+  assign gate_out[10] = dut.u_clocking.g_port[2].u_div4_gate.u_gate.GCLK;
+  assign gate_out[11] = dut.u_clocking.g_port[3].u_sys_gate.u_gate.GCLK;
+  assign gate_out[12] = dut.u_clocking.g_port[3].u_div2_gate.u_gate.GCLK;
+  assign gate_out[13] = dut.u_clocking.g_port[3].u_div4_gate.u_gate.GCLK;
+`endif
+
+  bit gate_watch = 1'b0;
+  bit gate_count_on = 1'b0;
+  int gate_unknown [GATE_COUNT];
+  int gate_rises [GATE_COUNT];
+  logic [GATE_COUNT-1:0] gate_last;
+
+  initial begin
+    for (int index = 0; index < GATE_COUNT; index++) begin
+      gate_unknown[index] = 0;
+      gate_rises[index] = 0;
+    end
+    wait (gate_watch);
+    gate_last = gate_out;
+    forever begin
+      @(clk_sys);
+      #0.2;
+      for (int index = 0; index < GATE_COUNT; index++) begin
+        if ($isunknown(gate_out[index])) begin
+          gate_unknown[index]++;
+        end else if (gate_count_on && gate_out[index] === 1'b1 && gate_last[index] === 1'b0) begin
+          gate_rises[index]++;
+        end
+      end
+      gate_last = gate_out;
+    end
+  end
+
   // Sequence from an unknown start: one div_align_pulse with every reset
   // held, then all resets released together after the minimum sys_rst_n
   // length. From the settle point every control output is sampled on each
@@ -142,14 +225,17 @@ module reset_tb;
 
   initial begin
     int failures;
+    int gate_failures;
     repeat (4) @(posedge clk_sys);
 
     // Divider alignment with every reset held
+    // +skip_align leaves the divider unaligned, a bad case for the gate check
     @(negedge clk_sys);
-    div_align_pulse = 1'b1;
+    div_align_pulse = !$test$plusargs("skip_align");
     @(negedge clk_sys);
     div_align_pulse = 1'b0;
     repeat (ALIGN_CYCLES) @(negedge clk_sys);
+    gate_watch = 1'b1;
 
     // Resets at the minimum sys_rst_n length, released together
     repeat (RESET_CYCLES) @(negedge clk_sys);
@@ -164,6 +250,7 @@ module reset_tb;
       unknown_samples[index] = 0;
     end
     for (int cycle = 0; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
+      gate_count_on = (cycle >= SETTLE_CYCLES);
       @(negedge clk_sys);
       for (int index = 0; index < CONTROL_COUNT; index++) begin
         if (control_unknown(index)) begin
@@ -176,6 +263,7 @@ module reset_tb;
         end
       end
     end
+    gate_count_on = 1'b0;
 
     failures = 0;
     for (int index = 0; index < CONTROL_COUNT; index++) begin
@@ -188,6 +276,23 @@ module reset_tb;
     end
     $display("four-state reset: %0d control outputs, settle point %0d clk_sys cycles after the release, %0d unknown",
       CONTROL_COUNT, SETTLE_CYCLES, failures);
+
+    gate_failures = 0;
+    for (int index = 0; index < GATE_COUNT; index++) begin
+      if (gate_unknown[index] != 0) begin
+        $display("FAIL clock gate %s unknown in %0d samples after the alignment wait", gate_name[index], gate_unknown[index]);
+        gate_failures++;
+      end else if (gate_rises[index] != CHECK_CYCLES / gate_period[index]) begin
+        $display("FAIL clock gate %s rose %0d times in %0d clk_sys cycles, not %0d", gate_name[index], gate_rises[index],
+          CHECK_CYCLES, CHECK_CYCLES / gate_period[index]);
+        gate_failures++;
+      end else begin
+        $display("     clock gate %s known after the alignment wait, %0d rises in %0d clk_sys cycles", gate_name[index],
+          gate_rises[index], CHECK_CYCLES);
+      end
+    end
+    $display("four-state reset: %0d clock gates, %0d unknown or at a wrong rate", GATE_COUNT, gate_failures);
+    failures += gate_failures;
     if (failures != 0) begin
       $error("FAIL four-state reset");
     end else begin
