@@ -406,7 +406,11 @@ first layout, which sign-off has not judged as a whole.
        while it is held at 3.
      - The bench's alignment run at every divider phase, with the
        assertion on.
-     - open
+     - passed in the project's simulator: the clocking unit asserts it at
+       all ten divided gates (the top's two, each partition's ``div2`` and
+       ``div4``); the bench's ``align``, ``sysreset``, ``workload`` and
+       ``mframe`` runs pass with it, and ``align`` fails on
+       ``tests/cases/div2_enable_odd.patch``
    * - R35
      - While the enable is unknown the gate output is unknown in every high
        phase of ``clk_sys``, as the divider flop's was. The kit's gate model
@@ -417,7 +421,10 @@ first layout, which sign-off has not judged as a whole.
        behavioural gate model goes with the project's netlist runs.
      - Four-state netlist run from unknown that asserts all 14 gate outputs
        known from the aligned edge on.
-     - open
+     - passed: the project's simulator takes the kit's gate model, so no
+       behavioural model was written; its four-state check asserts all 14 gate outputs known from the end of the alignment wait
+       and rising at their rates, on the RTL and on G3's netlists; it fails
+       without the alignment (10 gates unknown)
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

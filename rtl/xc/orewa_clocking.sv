@@ -84,6 +84,29 @@ module orewa_clocking (
     );
   end
 
+  // Each gated clock rises only where sys_count becomes 0 or 2 (div2) or 0
+  // (div4), and so never while an alignment holds the count at 3. The
+  // constraints assert this waveform and the timer takes it as given. In
+  // shift test_mode opens every gate. Before the first alignment the count
+  // may be unknown.
+  div2_rises_on_count_0_or_2 : assert property (
+    @(posedge clk_div2) disable iff (test_mode) (count_next == 2'd0) || (count_next == 2'd2) || $isunknown(count_next)
+  );
+
+  div4_rises_on_count_0 : assert property (
+    @(posedge clk_div4) disable iff (test_mode) (count_next == 2'd0) || $isunknown(count_next)
+  );
+
+  for (genvar port = 0; port < 4; port++) begin : g_port_check
+    port_div2_rises_on_count_0_or_2 : assert property (
+      @(posedge port_clk_div2[port]) disable iff (test_mode) (count_next == 2'd0) || (count_next == 2'd2) || $isunknown(count_next)
+    );
+
+    port_div4_rises_on_count_0 : assert property (
+      @(posedge port_clk_div4[port]) disable iff (test_mode) (count_next == 2'd0) || $isunknown(count_next)
+    );
+  end
+
   // Phase registers
   always_ff @(posedge clk_sys) begin
     sys_count <= count_next;
