@@ -410,7 +410,8 @@ first layout, which sign-off has not judged as a whole.
        all ten divided gates (the top's two, each partition's ``div2`` and
        ``div4``); the bench's ``align``, ``sysreset``, ``workload`` and
        ``mframe`` runs pass with it, and ``align`` fails on
-       ``tests/cases/div2_enable_odd.patch``
+       ``tests/cases/div2_enable_odd.patch``; sign-off's bench group passes
+       on 7751e2f (19 of 19 items)
    * - R35
      - While the enable is unknown the gate output is unknown in every high
        phase of ``clk_sys``, as the divider flop's was. The kit's gate model
