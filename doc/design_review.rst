@@ -362,7 +362,10 @@ first layout, which sign-off has not judged as a whole.
        modes, and a netlist simulation through a re-alignment asserting
        that all five ``div2`` gates rise in one cycle.
      - fixed in the flow; G1's own timing, gating checks included, meets
-       hold (+9.0 ps); sign-off and the netlist simulation not run
+       hold (+9.0 ps), and sign-off's slack group passed in the whole run
+       G4 (release 1.1, both modes, all corners, the 14 gates' clock-gating
+       checks among its paths); the netlist simulation through a
+       re-alignment is not written
    * - R31
      - Synthesis turns a gate whose enable is tied high into a wire. The
        partition's ``clk_sys`` pin then arrives one gate delay (25.0 ps at
@@ -384,8 +387,9 @@ first layout, which sign-off has not judged as a whole.
        ``shift``.
      - Flat hold at FF on the TSI pins in both modes, with the lead
        reported.
-     - open: in G1 the leads of ``I_0`` and ``E_0`` are 40.6 and 53.5 ps
-       at FF, against 70
+     - open: in G1 and G4 the leads of ``I_0`` and ``E_0`` are 40.6 and
+       53.5 ps at FF, against 70; flat hold at the TSI macro pins at FF is
+       met in both modes in G4 (worst +26.2 ps), paid for with hold cells
    * - R33
      - At zero delay a register on a gated clock takes the old value of a
        ``clk_sys`` register that changes at the same edge, as silicon does.

@@ -312,9 +312,21 @@ beside each run that decided something.
      - 93,138 die
      -
      - ``gated_division_g1.rst``
+   * - G4
+     - both
+     - ffd74ca
+     - release 1.1: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, every project check passed (clock tree check included)
+     - +153.8
+     - 0
+     - +7.4
+     - 0
+     - passed
+     - 93,138 die
+     - 12,666 a partition, 58,360 top
+     - ``release_1_1_g4.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, and the clock-tree tables of G1 and G3, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
