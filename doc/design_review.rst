@@ -364,8 +364,10 @@ first layout, which sign-off has not judged as a whole.
      - fixed in the flow; G1's own timing, gating checks included, meets
        hold (+9.0 ps), and sign-off's slack group passed in the whole run
        G4 (release 1.1, both modes, all corners, the 14 gates' clock-gating
-       checks among its paths); the netlist simulation through a
-       re-alignment is not written
+       checks among its paths); the project's four-state check, on G4's
+       netlists, holds the five ``div2`` gates (and the five ``div4`` and
+       four ``clk_sys`` gates) in step at every sample through a second
+       alignment, and fails on ``tests/cases/four_state_gate_step_xc.sv``
    * - R31
      - Synthesis turns a gate whose enable is tied high into a wire. The
        partition's ``clk_sys`` pin then arrives one gate delay (25.0 ps at

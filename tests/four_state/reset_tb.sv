@@ -188,6 +188,15 @@ module reset_tb;
   assign gate_out[13] = dut.u_clocking.g_port[3].u_div4_gate.u_gate.GCLK;
 `endif
 
+  // The gates of one clock must also be in step at every sample: the
+  // top's and the four partitions' div2 gates rise in the same clk_sys
+  // cycle, and so do the div4 gates and the four clk_sys gates, through
+  // the re-alignment in the settle time as well.
+  localparam int GROUP_COUNT = 3;
+  string group_name [GROUP_COUNT] = '{"clk_sys", "div2", "div4"};
+  int group_period [GROUP_COUNT] = '{1, 2, 4};
+  int gate_out_of_step [GROUP_COUNT];
+
   bit gate_watch = 1'b0;
   bit gate_count_on = 1'b0;
   int gate_unknown [GATE_COUNT];
@@ -198,6 +207,9 @@ module reset_tb;
     for (int index = 0; index < GATE_COUNT; index++) begin
       gate_unknown[index] = 0;
       gate_rises[index] = 0;
+    end
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      gate_out_of_step[group] = 0;
     end
     wait (gate_watch);
     gate_last = gate_out;
@@ -211,14 +223,34 @@ module reset_tb;
           gate_rises[index]++;
         end
       end
+      for (int group = 0; group < GROUP_COUNT; group++) begin
+        logic first_value;
+        bit first_seen;
+        bit differs;
+        first_seen = 1'b0;
+        differs = 1'b0;
+        for (int index = 0; index < GATE_COUNT; index++) begin
+          if (gate_period[index] != group_period[group] || $isunknown(gate_out[index])) continue;
+          if (!first_seen) begin
+            first_value = gate_out[index];
+            first_seen = 1'b1;
+          end else if (gate_out[index] !== first_value) begin
+            differs = 1'b1;
+          end
+        end
+        if (differs) begin
+          gate_out_of_step[group]++;
+        end
+      end
       gate_last = gate_out;
     end
   end
 
   // Sequence from an unknown start: one div_align_pulse with every reset
   // held, then all resets released together after the minimum sys_rst_n
-  // length. From the settle point every control output is sampled on each
-  // clk_sys falling edge for one slot cycle.
+  // length, and a second div_align_pulse half way to the settle point.
+  // From the settle point every control output is sampled on each clk_sys
+  // falling edge for one slot cycle.
   real release_time;
   real known_from [CONTROL_COUNT];
   int unknown_samples [CONTROL_COUNT];
@@ -252,6 +284,7 @@ module reset_tb;
     for (int cycle = 0; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
       gate_count_on = (cycle >= SETTLE_CYCLES);
       @(negedge clk_sys);
+      div_align_pulse = (cycle == SETTLE_CYCLES / 2) && !$test$plusargs("skip_align");
       for (int index = 0; index < CONTROL_COUNT; index++) begin
         if (control_unknown(index)) begin
           known_from[index] = -1.0;
@@ -291,7 +324,17 @@ module reset_tb;
           gate_rises[index], CHECK_CYCLES);
       end
     end
-    $display("four-state reset: %0d clock gates, %0d unknown or at a wrong rate", GATE_COUNT, gate_failures);
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      if (gate_out_of_step[group] != 0) begin
+        $display("FAIL clock gates of %s out of step in %0d samples after the alignment wait", group_name[group],
+          gate_out_of_step[group]);
+        gate_failures++;
+      end else begin
+        $display("     clock gates of %s in step at every sample after the alignment wait", group_name[group]);
+      end
+    end
+    $display("four-state reset: %0d clock gates in %0d clocks, %0d failures (unknown, wrong rate or out of step)", GATE_COUNT,
+      GROUP_COUNT, gate_failures);
     failures += gate_failures;
     if (failures != 0) begin
       $error("FAIL four-state reset");
