@@ -119,5 +119,24 @@ paths keep the margin without them.
 Release run
 -----------
 
-``signoff run --release`` at each level, one after the other, on G4's
-build in the clean checkout: see the section added below once it ends.
+After the run, on its build in the clean checkout, ``signoff run
+--release`` at ``orewa_port`` and then at ``orewa_xc`` gave SIGNOFF PASS at
+both: ``orewa_port`` 28 checks passed, ``orewa_xc`` 29, the record among
+them (16 of 16 figures within 2% of those that G4 wrote to
+``signoff.csv``). Excerpts: ``excerpts/orewa_port_release_G4.txt`` and
+``excerpts/orewa_xc_release_G4.txt``.
+
+Main's head after these records gives, in a clone with G4's build copied
+in, a synthesis netlist of ``orewa_xc`` byte for byte equal to G4's, and
+make redoes no later stage of either level: the assertions added to the
+clocking unit after ffd74ca do not reach the netlist.
+
+``make handoff`` on G4's build wrote every hand-off view of both levels. Its
+first invocation stopped at the top's parasitics, because sign-off's
+report of the release run was not yet written; the second, after it,
+passed: the Liberty corners each faster than the one before, and the
+resolved SDC of each mode, read alone, within 0.000 ps of its source at SS
+and within 0.78 ps (top) and 8.36 ps (partition) at FF. It resynthesized
+the top first, because the thread count is part of the synthesis stamp and
+the first invocation ran on 4 threads; the netlist came out byte for byte
+equal, so no later stage was redone.
