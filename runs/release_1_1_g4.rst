@@ -136,7 +136,8 @@ first invocation stopped at the top's parasitics, because sign-off's
 report of the release run was not yet written; the second, after it,
 passed: the Liberty corners each faster than the one before, and the
 resolved SDC of each mode, read alone, within 0.000 ps of its source at SS
-and within 0.78 ps (top) and 8.36 ps (partition) at FF. It resynthesized
-the top first, because the thread count is part of the synthesis stamp and
-the first invocation ran on 4 threads; the netlist came out byte for byte
-equal, so no later stage was redone.
+and within 0.78 ps (top) and 8.36 ps (partition) at FF. The second
+invocation resynthesized the top first; the synthesis stamp holds the
+thread count, and the two invocations ran on 4 and 8 threads, which is the
+likely cause but was not traced. The netlist came out byte for byte equal
+to G4's, so no later stage was redone.
