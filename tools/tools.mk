@@ -13,6 +13,10 @@ synth_command = $(SYNTH_EXE) tools/synth.tcl top=$(1) out=$(2) files=$(3) sdc=$(
   sdc_dir=$(SIGNOFF_SDC_DIR) "libs=$(LIBS_SLOW_CELLS) $(5)" "dont_use=$(SYNTH_DONT_USE)" \
   "blackbox=$(6)" threads=$(THREADS) effort=$(SYNTH_EFFORT)
 
+# Words of that command for a content stamp; the thread count changes no netlist
+# $(call synth_stamp_words,TOP,MACRO_LIBS,BLACK_BOXES)
+synth_stamp_words = $(subst threads=$(THREADS),,$(call synth_command,$(1),X,X,X,$(2),$(3)))
+
 # Reference of the RTL for the equivalence check, scan outputs left off
 # $(call reference_command,TOP,FILE_LIST,OUT_FILE,REMOVED_PORTS,LIBS)
 reference_command = $(SYNTH_EXE) ref --top $(1) -f $(2) $(foreach lib,$(5),--lib $(lib)) \
