@@ -96,7 +96,7 @@ $(PORT_DIR)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PORT_STAMPS)/synth: FORCE $(PORT_DIR)/rtl.f
-	@$(call content_stamp,$@,$(PORT_RTL) $(PORT_SDC_ALL) tools/synth.tcl,$(subst threads=$(THREADS),,$(call synth_command,$(PORT_TOP),X,X,X,$(call macro_libs,$(PORT_MACROS)))))
+	@$(call content_stamp,$@,$(PORT_RTL) $(PORT_SDC_ALL) tools/synth.tcl,$(call synth_stamp_words,$(PORT_TOP),$(call macro_libs,$(PORT_MACROS))))
 
 $(PORT_DIR)/synth.v: $(PORT_STAMPS)/synth
 	$(call synth_command,$(PORT_TOP),$(PORT_DIR),$(PORT_DIR)/rtl.f,$(PORT_SDC_FUNC),$(call macro_libs,$(PORT_MACROS))) > $(PORT_DIR)/synth.log 2>&1 || { tail -20 $(PORT_DIR)/synth.log; exit 1; }

@@ -31,7 +31,7 @@ $(XC_DIR)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(XC_STAMPS)/synth: FORCE $(XC_DIR)/rtl.f $(XC_VIEWS)/done
-	@$(call content_stamp,$@,$(XC_RTL) $(XC_SDC_ALL) $(call xc_port_lib,slow) tools/synth.tcl,$(call synth_command,$(XC_TOP),X,X,X,$(XC_SYNTH_LIBS)))
+	@$(call content_stamp,$@,$(XC_RTL) $(XC_SDC_ALL) $(call xc_port_lib,slow) tools/synth.tcl,$(call synth_stamp_words,$(XC_TOP),$(XC_SYNTH_LIBS)))
 
 $(XC_DIR)/synth.v: $(XC_STAMPS)/synth
 	$(call synth_command,$(XC_TOP),$(XC_DIR),$(XC_DIR)/rtl.f,$(XC_SDC_FUNC),$(XC_SYNTH_LIBS)) > $(XC_DIR)/synth.log 2>&1 || { tail -20 $(XC_DIR)/synth.log; exit 1; }
@@ -51,7 +51,7 @@ $(XC_BOX_DIR)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(XC_STAMPS)/synth_box: FORCE $(XC_BOX_DIR)/rtl.f
-	@$(call content_stamp,$@,$(XC_BOX_RTL) $(XC_SDC_ALL) tools/synth.tcl,$(call synth_command,$(XC_TOP),X,X,X,$(call macro_libs,$(XC_MACROS)),$(PORT_TOP)))
+	@$(call content_stamp,$@,$(XC_BOX_RTL) $(XC_SDC_ALL) tools/synth.tcl,$(call synth_stamp_words,$(XC_TOP),$(call macro_libs,$(XC_MACROS)),$(PORT_TOP)))
 
 $(XC_BOX_DIR)/synth.v: $(XC_STAMPS)/synth_box
 	$(call synth_command,$(XC_TOP),$(XC_BOX_DIR),$(XC_BOX_DIR)/rtl.f,$(XC_SDC_FUNC),$(call macro_libs,$(XC_MACROS)),$(PORT_TOP)) > $(XC_BOX_DIR)/synth.log 2>&1 || { tail -20 $(XC_BOX_DIR)/synth.log; exit 1; }
