@@ -20,10 +20,15 @@ if {$step eq "global"} {
   # band and the partitions. Sign-off's extraction read up to 5 % more slew
   # at the slow corner than the routed repair did (0.336 ns against the
   # 0.32 ns limit on 37 pins), so slew and load keep 10 % in hand from here on.
+  # Hold repair pads only the ends under its margin. By default it also pads
+  # ends that already meet the margin, which on the div2 paths from the
+  # partitions' pins came to about 30 ps each (4,806 cells in run G4, 1,711
+  # without). Extraction reads those paths better than the global routes do,
+  # and the detailed step repairs hold again on extracted wires.
   route_global 8_global_route {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 10 -hold_missed_only
   }
 } else {
   # Hold on the extracted wires
