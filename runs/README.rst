@@ -324,6 +324,18 @@ beside each run that decided something.
      - 93,138 die
      - 12,666 a partition, 58,360 top
      - ``release_1_1_g4.rst``
+   * - K1
+     - ``orewa_xc``
+     - 97ece33
+     - G4's clock-tree database rerouted with hold repair at global route on missed ends only
+     - +175.4 (flow)
+     - 0
+     - +4.1 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     - 1,996 hold cells (G4 4,920)
+     - ``hold_repair_k1.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
 clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
