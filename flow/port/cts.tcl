@@ -167,7 +167,10 @@ estimate_parasitics -placement
 
 # Repair
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+
+# Hold cells only at ends under the margin. By default the repair also pads
+# ends that already meet it, which the extracted layout does not need.
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -14,7 +14,7 @@ if {$step eq "global"} {
   # Repair on the global routes
   route_global 10_global_route {
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 10 -hold_missed_only
   }
 } else {
   # Hold on the extracted wires
