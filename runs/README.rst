@@ -336,6 +336,18 @@ beside each run that decided something.
      - 93,138 die
      - 1,996 hold cells (G4 4,920)
      - ``hold_repair_k1.rst``
+   * - K2
+     - ``orewa_port``
+     - ffd74ca and the option
+     - release 1.1's partition to its final stage with hold repair on missed ends only
+     - +187.9 (flow)
+     - 0
+     - +6.3 (flow)
+     - 0
+     - clean
+     -
+     - 1,091 hold cells (G4 1,295)
+     - ``hold_repair_k1.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
 clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn

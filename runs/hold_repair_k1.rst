@@ -101,10 +101,15 @@ Routing left no marker, and the design area fell from 50,154 to 49,921 um2.
 The flow's top now repairs hold at global route with ``-hold_missed_only``,
 its margin of 10 ps unchanged.
 
-The partition's repair at global route pads too, but lightly: 151 cells for
-477 ends that met the margin, beside 17 for real misses. Most of its 1,295
-hold cells come from the clock-tree stage.
+The partition's repair at global route pads too: 151 cells for 477 ends that
+met the margin, beside 17 for real misses. Run K2 builds the partition of
+release 1.1 (commit ffd74ca's RTL) through its final stage with
+``-hold_missed_only`` after the clock tree and at global route. The repair
+after the clock tree then places 1,070 cells (G4 1,127) and the one at global
+route 21 (G4 168), and the final partition holds 1,091 hold cells against
+1,295. On the flow's extraction hold stays met at FF: ``div2`` +6.3 ps (G4
++7.6), ``div4`` +7.4 (+7.3), ``clk_sys`` +11.5 (+12.1), ``rx_clk`` +12.4
+(+14.0), and setup is unchanged or better.
 
-Not run on K1: sign-off and its own extraction (the +4.1 ps above is the
-flow's), hold at SS in a session of its own, and the partition's detailed
-route with the option.
+Not run on K1 or K2: sign-off and its own extraction (the hold figures above
+are the flow's), and hold at SS in a session of its own.
