@@ -11,6 +11,7 @@ module orewa_map
 (
   input  logic                    clk_div2,
   input  logic                    rst_div2_n,
+  input  logic                    test_mode,
   input  logic [SLOT_BITS:0]      tap_map,
   input  logic                    commit_go,
   output logic                    map_next_first,
@@ -226,6 +227,7 @@ module orewa_map
     orewa_map_ram u_bank (
       .clk(clk_div2),
       .enable(bank_enable_q[b]),
+      .test_mode(test_mode),
       .write(bank_write_q[b]),
       .addr(bank_addr_q[b]),
       .write_data(bank_wdata_q[b]),

@@ -12,6 +12,9 @@ module orewa_switch
   input  logic                      clk_div2,
   input  logic                      rst_sys_n,
   input  logic                      rst_div2_n,
+  // Low by default, for a testbench of the switch alone that leaves the
+  // macro clock gates' test pin open
+  input  logic                      test_mode = 1'b0,
   input  logic [1:0]                sys_count,
   input  logic                      div2_phase,
   input  logic                      mframe_pulse,
@@ -126,6 +129,7 @@ module orewa_switch
   orewa_map u_map (
     .clk_div2(clk_div2),
     .rst_div2_n(rst_div2_n),
+    .test_mode(test_mode),
     .tap_map(tap_map),
     .commit_go(commit_go),
     .map_next_first(map_next_first),
@@ -203,6 +207,7 @@ module orewa_switch
       .clk_div2(clk_div2),
       .rst_div2_n(rst_div2_n),
       .sys_phase(sys_count[0]),
+      .test_mode(test_mode),
       .write_tap(tap_write),
       .write_word(ingress_word[p]),
       .write_lanes(ingress_lanes[p]),
@@ -250,6 +255,7 @@ module orewa_switch
       .clk_div2(clk_div2),
       .rst_div2_n(rst_div2_n),
       .sys_phase(sys_count[0]),
+      .test_mode(test_mode),
       .map_page(map_page[q]),
       .map_first(map_first[q]),
       .map_commit(map_commit[q]),

@@ -187,6 +187,7 @@ module orewa_xc (
     .clk_div2(clk_div2),
     .rst_sys_n(rst_sys_n),
     .rst_div2_n(rst_div2_n),
+    .test_mode(test_mode),
     .sys_count(sys_count),
     .div2_phase(div2_phase),
     .mframe_pulse(mframe_pulse),
