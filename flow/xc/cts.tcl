@@ -31,29 +31,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/xc/cts_common.tcl
 
-# Clock pins of macros and of the partitions' clock gates
+# Clock pins of the partitions' and the macros' clock gates
 # The tree builder puts macros on a tree of their own, whose arrival nothing
-# ties to the register trees. Their clock pins, and those of the gates beside
-# each partition, leave the network while the trees are built and get chains
-# of their own after.
+# ties to the register trees. Every macro is clocked through a gate of its
+# own, so the clock pins of those gates, and of the gates beside each
+# partition, leave the network while the trees are built and get chains of
+# their own after.
 set held {}
 foreach inst [$block getInsts] {
-  switch -glob -- [[$inst getMaster] getName] {
-    fakeram7_* { set pins {clk} }
-    ICG* {
-      if {![string match *g_port* [$inst getName]]} continue
-      $inst setDoNotTouch 0
-      set pins {CLK}
-    }
-    default { continue }
-  }
-  foreach pin $pins {
-    set iterm [$inst findITerm $pin]
-    lappend held $iterm [$iterm getNet]
-    $iterm disconnect
-  }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match *g_port* [$inst getName]] && [gated_macro $inst] eq ""} continue
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm CLK]
+  lappend held $iterm [$iterm getNet]
+  $iterm disconnect
 }
-puts "cts: [expr {[llength $held] / 2}] macro and partition gate clock pins held out of the trees"
+puts "cts: [expr {[llength $held] / 2}] partition and macro gate clock pins held out of the trees"
 
 # Steps
 source flow/xc/cts_trunk.tcl

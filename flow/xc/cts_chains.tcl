@@ -63,35 +63,56 @@ set tsi_macros {}
 set map_macros {}
 foreach {iterm net} $held {
   set inst [$iterm getInst]
-  switch -glob -- [[$inst getMaster] getName] {
-    ICG* {
-      set partition_pin ""
-      foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq "orewa_port"} {
-          set partition_pin [iterm_name $term]
-        }
+  set macro_pin [gated_macro $inst]
+  if {$macro_pin eq ""} {
+    set partition_pin ""
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq "orewa_port"} {
+        set partition_pin [iterm_name $term]
       }
-      if {$partition_pin eq ""} {
-        error "cts: [$inst getName] drives no partition pin"
-      }
-      set first [drive_pin $iterm $trunk_net clock_port]
-      lappend chains [list partition $partition_pin $first]
     }
-    fakeram7_256x256 {
-      lappend tsi_macros $iterm
+    if {$partition_pin eq ""} {
+      error "cts: [$inst getName] drives no partition pin"
     }
-    default {
-      lappend map_macros $iterm $net
-    }
+    set first [drive_pin $iterm $trunk_net clock_port]
+    lappend chains [list partition $partition_pin $first]
+  } elseif {[[[$macro_pin getInst] getMaster] getName] eq "fakeram7_256x256"} {
+    lappend tsi_macros $iterm $macro_pin
+  } else {
+    lappend map_macros $iterm $net $macro_pin
   }
 }
 
+# Macro gates beside their macros
+# Each gate moves to the free site nearest its macro's clock pin, so that
+# the gated net is a short stub and the chain ends at the gate. The gates
+# stay there, fixed for the legalizer.
+set gated_pins $tsi_macros
+foreach {iterm net macro_pin} $map_macros {
+  lappend gated_pins $iterm $macro_pin
+}
+set gate_targets {}
+foreach {iterm macro_pin} $gated_pins {
+  lassign [iterm_place $macro_pin] x y
+  lappend gate_targets [list [$iterm getInst] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+set placed_gates [hold_clock_cells $gate_targets "macro clock gates"]
+if {[llength $placed_gates] != [llength $gate_targets]} {
+  error "cts: [llength $placed_gates] of [llength $gate_targets] macro clock gates placed beside their macros"
+}
+detailed_placement
+foreach {iterm macro_pin} $gated_pins {
+  lassign [iterm_place [[$iterm getInst] findITerm GCLK]] x0 y0
+  lassign [iterm_place $macro_pin] x1 y1
+  puts [format "cts: %s %.1f um from %s" [[$iterm getInst] getName] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [iterm_name $macro_pin]]
+}
+
 # Map banks
-# Each map macro clock pin gets a buffer of its own from the div2 root, which
+# Each map bank's gate gets a buffer of its own from the div2 root, which
 # clocks the macro well ahead of its registers and pays for its hold time.
-foreach {iterm net} $map_macros {
+foreach {iterm net macro_pin} $map_macros {
   drive_pin $iterm $net clock_map BUFx6f_ASAP7_75t_L
-  puts "cts: [iterm_name $iterm] driven from the div2 root"
+  puts "cts: [iterm_name $macro_pin] driven from the div2 root through its gate"
 }
 
 # TSI clock pins
@@ -101,9 +122,9 @@ foreach {iterm net} $map_macros {
 # delayed below until the lead comes down to the aim. A lead of 25 ps left
 # every write input some 15 ps short, which took over 10,000 hold buffers.
 set tsi_lead 70.0
-foreach iterm $tsi_macros {
+foreach {iterm macro_pin} $tsi_macros {
   set first [drive_pin $iterm $trunk_net clock_tsi]
-  lassign [iterm_place $iterm] x y
+  lassign [iterm_place $macro_pin] x y
   set channel_pins {}
   foreach group [$block getGroups] {
     if {![string match tsi_channel_* [$group getName]]} continue
@@ -119,7 +140,7 @@ foreach iterm $tsi_macros {
   for {set k 0} {$k < [llength $channel_pins]} {incr k 40} {
     lappend sample [lindex $channel_pins $k]
   }
-  lappend chains [list tsi [iterm_name $iterm] $first $sample]
+  lappend chains [list tsi [iterm_name $macro_pin] $first $sample]
 }
 
 lappend chains [list registers clk_sys "[$sys_root getName]/A"]

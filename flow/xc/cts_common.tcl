@@ -31,6 +31,20 @@ proc net_loads {net} {
   lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }
 }
 
+# The macro clock pin that a clock gate drives, or nothing for another gate
+proc gated_macro {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [net_loads $net] {
+    if {[string match fakeram7_* [[[$term getInst] getMaster] getName]]} {
+      return $term
+    }
+  }
+  return ""
+}
+
 # The cell that drives the net of a load pin
 proc driver_of {iterm} {
   [net_driver [$iterm getNet]] getInst
@@ -100,7 +114,7 @@ proc clock_registers {clock {every 1}} {
 # at TT. Each such buffer is moved onto the site nearest the middle of its
 # sinks and held there while the legalizer makes room among the other
 # cells. Targets are {inst x y}, in database units; returns the held cells.
-proc hold_clock_cells {targets} {
+proc hold_clock_cells {targets {what "leaf buffers"}} {
   set block [ord::get_db_block]
   # Row segments by their y, and the spans that fixed cells and hard
   # blockages take on each row
@@ -207,8 +221,8 @@ proc hold_clock_cells {targets} {
     set moved [expr {$moved + abs($cx - $x_was) + abs($cy - $y_was)}]
     lappend held $inst
   }
-  puts [format "cts: %d of %d leaf buffers moved beside their sinks, by %.1f um on average, %d into a channel's group" \
-    [llength $held] [llength $targets] [expr {[llength $held] ? [microns $moved] / [llength $held] : 0}] $grouped]
+  puts [format "cts: %d of %d %s moved beside their sinks, by %.1f um on average, %d into a channel's group" \
+    [llength $held] [llength $targets] $what [expr {[llength $held] ? [microns $moved] / [llength $held] : 0}] $grouped]
   return $held
 }
 

@@ -2,22 +2,26 @@
 
 # SLVT gates
 # Every gate takes the same strong SLVT cell, so that the three gates of a
-# partition match at every corner. Those beside the partitions stay free
-# until their chains stand.
+# partition match at every corner, and a macro's gate matches the divided
+# clocks' gates. Those beside the partitions and the macros stay free until
+# their chains stand.
 set db [ord::get_db]
 set gate_cell ICGx4DC_ASAP7_75t_SL
 
 set clock_gates {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    set chained [expr {[string match *g_port* [$inst getName]] || [gated_macro $inst] ne ""}]
+    incr macro_gates [expr {[gated_macro $inst] ne ""}]
     $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster $gate_cell]
-    $inst setDoNotTouch [expr {![string match *g_port* [$inst getName]]}]
+    $inst setDoNotTouch [expr {!$chained}]
     lappend clock_gates $inst
   }
 }
-if {[llength $clock_gates] != 14} {
-  error "cts: [llength $clock_gates] clock gates found, not 14"
+if {[llength $clock_gates] != 24 || $macro_gates != 10} {
+  error "cts: [llength $clock_gates] clock gates found, $macro_gates of them at macros, not 24 and 10"
 }
 
 proc gate_of {clock} {
