@@ -16,7 +16,15 @@ proc clock_root {net} {
       return [$net getName]
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+
+    # A bank's clock gate leaves its flops in the domain of the clock it
+    # gates. The dividers' gates make div2 and div4 domains of their own.
+    if {[string match ICG* $master] && ![string match *u_clocking* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
