@@ -5,6 +5,7 @@
     "rtl/common/orewa_sync2.sv",
     "rtl/common/orewa_reset_sync.sv",
     "rtl/common/orewa_clock_mux.sv",
+    "rtl/common/orewa_clock_gate.sv",
     "rtl/common/orewa_ring_ram.sv",
     "rtl/port/*.sv"
   ],

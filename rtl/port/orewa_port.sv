@@ -134,6 +134,7 @@ module orewa_port
     .clk(rx_clk_int),
     .rx_rst_n(rx_rst_sync_n),
     .core_rst_n(rx_core_rst_sync_n),
+    .test_mode(test_mode),
     .rx_data(rx_data),
     .rx_slot(rx_slot),
     .rx_frame(rx_frame),
@@ -158,7 +159,8 @@ module orewa_port
     .rclk(clk_sys),
     .ren(ring_ren[0]),
     .raddr(ring_raddr[0]),
-    .rdata(ring_rdata[63:0])
+    .rdata(ring_rdata[63:0]),
+    .test_mode(test_mode)
   );
 
   orewa_ring_ram u_ring_high (
@@ -169,7 +171,8 @@ module orewa_port
     .rclk(clk_sys),
     .ren(ring_ren[1]),
     .raddr(ring_raddr[1]),
-    .rdata(ring_rdata[127:64])
+    .rdata(ring_rdata[127:64]),
+    .test_mode(test_mode)
   );
 
   // Alignment read side. It takes the phase of each clk_sys cycle from a div2
