@@ -1,5 +1,5 @@
-// Share of clock edges that each clock gate passes, printed at the end of a run
-module gate_duty (
+// Rising edges into and out of every clock gate, printed at the end of a run
+module gate_edges (
   input logic clk_in,
   input logic clk_out,
   input logic test_enable
@@ -17,10 +17,10 @@ module gate_duty (
   end
 
   final begin
-    $display("DUTY %m: %0d of %0d edges (%.1f %%)", edges_out, edges_in,
+    $display("GATE %m: %0d of %0d edges passed (%.1f %%)", edges_out, edges_in,
       edges_in ? 100.0 * edges_out / edges_in : 0.0);
   end
 
 endmodule
 
-bind orewa_clock_gate gate_duty u_gate_duty (.clk_in(clk_in), .clk_out(clk_out), .test_enable(test_enable));
+bind orewa_clock_gate gate_edges u_gate_edges (.clk_in(clk_in), .clk_out(clk_out), .test_enable(test_enable));

@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
-# The locked top testbench on the RTL, with the share of edges that each
-# macro clock gate passes; with --patch, on a copy of the RTL so changed
-# Usage: bench_gates.sh [--patch FILE] PLUSARGS...
+# The locked top testbench on the RTL with every clock gate's edges counted;
+# with --patch, on a copy of the RTL with a bad case applied
+# Usage: gate_bench.sh [--patch FILE] PLUSARGS...
 set -uo pipefail
 
 fail() {
-  echo "FAIL  macro clock gates: $*"
+  echo "FAIL  clock gates: $*"
   exit 1
 }
 
 for name in CHECK_SIM CHECK_CELL_MODELS CHECK_MACRO_MODELS CHECK_OUT; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
-here=$(cd "$(dirname "$0")/../.." && pwd)
+here=$(cd "$(dirname "$0")/.." && pwd)
 cd "$here" || fail "no project folder"
 patch_file=""
 if [ "${1:-}" = "--patch" ]; then
@@ -21,7 +21,7 @@ if [ "${1:-}" = "--patch" ]; then
 fi
 [ $# -gt 0 ] || fail "no plusargs"
 name=$(echo "$*${patch_file:+_$(basename "$patch_file" .patch)}" | tr -c 'A-Za-z0-9\n' '_')
-out=$(realpath -m "$CHECK_OUT")/gating_top/$name
+out=$(realpath -m "$CHECK_OUT")/gating/$name
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -37,7 +37,7 @@ fi
 copy_cell_models "$out/cells" > "$out/files.f" || fail "no cell models in $CHECK_CELL_MODELS"
 printf '%s\n' $CHECK_MACRO_MODELS >> "$out/files.f"
 printf '%s\n' "$source_dir"/rtl/orewa_pkg.sv "$source_dir"/rtl/common/*.sv "$source_dir"/rtl/port/*.sv \
-  "$source_dir"/rtl/xc/*.sv tb/orewa_ref_model.sv tb/orewa_tb.sv tests/gating_top/gate_edges.sv >> "$out/files.f"
+  "$source_dir"/rtl/xc/*.sv tb/orewa_ref_model.sv tb/orewa_tb.sv tests/gating/gate_edges.sv >> "$out/files.f"
 
 # Run
 $CHECK_SIM -f "$out/files.f" --top orewa_tb "$@" > "$out/sim.log" 2>&1
@@ -47,4 +47,4 @@ failures=$(grep -c 'assertion failed' "$out/sim.log")
 if [ $status -ne 0 ] || [ "$failures" -ne 0 ] || ! grep -q '^BENCH PASS' "$out/sim.log"; then
   fail "$*${patch_file:+ with $(basename "$patch_file")}: exit $status, $failures assertion failures, see $out/sim.log"
 fi
-echo "PASS  macro clock gates: $*, bench passed with no assertion failure"
+echo "PASS  clock gates: $*, bench passed with no assertion failure"
