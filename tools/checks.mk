@@ -52,9 +52,9 @@ CHECK_SIM_ENV = CHECK_SIM='$(CHECK_SIM)' CHECK_CELL_MODELS=$(CHECK_CELL_MODELS) 
   CHECK_MACRO_MODELS='$(CHECK_MACRO_MODELS)' CHECK_OUT=$(CHECK_DIR)
 
 .PHONY: checks checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization
-.PHONY: checks-four-state checks-scan checks-cases
+.PHONY: checks-four-state checks-scan checks-gates checks-cases checks-gate-cases
 
-checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan
+checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan checks-gates
 
 # Clock tree: each level, then both levels linked
 CHECK_TREE_LINES := grep -E '^(clock|clk|div|rx|note|PASS|FAIL)'
@@ -111,6 +111,10 @@ checks-scan:
 	$(CHECK_SIM_ENV) scripts/scan_flush.sh partition $(CHECK_PORT_CHAINS) $(CHECK_PORT_NETLIST)
 	$(CHECK_SIM_ENV) CHECK_PORT_CHAINS=$(CHECK_PORT_CHAINS) scripts/scan_flush.sh top $(CHECK_XC_CHAINS) $(CHECK_XC_NETLIST) $(CHECK_PORT_NETLIST)
 
+# Clock gates on the RTL: the workload with every gate's assertions live
+checks-gates:
+	$(CHECK_SIM_ENV) scripts/gate_bench.sh +test=workload +seed=1
+
 # Each check once on its bad case in tests/cases, which must fail
 CHECK_CASE_ENV = CHECK_TOP=case_top CHECK_NETLISTS=tests/cases/timing_case.v \
   CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW)' CHECK_LIBS_FAST='$(CHECK_LIBS_FAST)' \
@@ -149,4 +153,10 @@ checks-cases:
 	$(call check_must_fail,four_state_gates,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gates CHECK_SIM_ARGS=+skip_align scripts/four_state_reset.sh)
 	$(call check_must_fail,scan_flush,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases CHECK_MACRO_MODELS= scripts/scan_flush.sh partition tests/cases/scan_bad_chains.tsv tests/cases/scan_bad_port.v)
 
-CI_TARGETS += checks-cases
+# The clock gate cases are whole bench runs, so they run beside the others
+checks-gate-cases:
+	$(call check_must_fail,gate_tsi_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/tsi_gate_open.patch +test=workload +seed=1)
+	$(call check_must_fail,gate_map_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/map_gate_open.patch +test=workload +seed=1)
+	$(call check_must_fail,gate_ring_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/ring_read_gate_open.patch +test=workload +seed=1)
+
+CI_TARGETS += checks-cases checks-gate-cases
