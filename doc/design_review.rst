@@ -14,7 +14,11 @@ check at both levels and then the project's own checks; X1 and P1 are the
 first placed runs. R30 to R35 were found by working the gated division of
 the plan's clock trees through a small model netlist in the timer and the
 simulator, before that structure was built; their states name run G1, its
-first layout, which sign-off has not judged as a whole.
+first layout, which sign-off has not judged as a whole. R36 to R49 came
+from a review of the bank and macro gates of release 1.2, worked from the
+requirements and the plan's clocking, reset, commit, power and scan sections
+alone before the gates were built; trial clock trees of the partition
+(runs E1 to E4) and run G5 answer them.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +436,134 @@ first layout, which sign-off has not judged as a whole.
        behavioural model was written; its four-state check asserts all 14 gate outputs known from the end of the alignment wait
        and rising at their rates, on the RTL and on G3's netlists; it fails
        without the alignment (10 gates unknown)
+   * - R36
+     - A gated bank with a synchronous reset gets no edge while its enable,
+       made only of its load condition, stays low through a core reset, so
+       it keeps its old value after the reset.
+     - serious
+     - Every gated bank's enable includes the reset that clears it (the rx
+       error and held-count banks). The alignment contexts, which have no
+       reset, stay ungated.
+     - The bench's ``sysreset`` (seeds 1 and 2) and ``rxreset`` runs with
+       the gates' assertions live.
+     - passed in the project's simulator on 7edc132 (``scripts/gate_bench.sh``)
+   * - R37
+     - The plan would remove a ``div2`` gate that comes out late in layout,
+       but the gate replaced the bank's multiplexers in the RTL, so removing
+       it in layout changes the function.
+     - serious
+     - Gate or multiplexer is decided in the RTL from a trial clock tree.
+     - Trial trees E1 to E4 of the partition: every ``div2`` gate made its
+       branch 15 to 25 ps later, so the partition's ``div2`` banks keep
+       their multiplexers.
+     - done (plan, Bank and macro gates)
+   * - R38
+     - A minimum-length core reset that overlaps a divider hold gives
+       ``div4`` three edges instead of four, so a ``div4`` register with a
+       synchronous reset may miss it.
+     - moderate
+     - The minimum counts edges of the slowest clock after the later of
+       the assertion and the aligned edge.
+     - None yet: the locked bench's reset runs do not overlap a reset with
+       a hold.
+     - open
+   * - R39
+     - In a cycle that a divider hold adds, a ``clk_sys`` gate whose enable
+       comes from the ``div2`` phase may pass an edge that reads the ring
+       once too often.
+     - serious
+     - The ring's read gate is enabled by ``ren`` itself, which is low in an
+       added cycle because the read side reads nothing there. The capture
+       banks are not gated.
+     - The bench's ``align`` and ``mframe`` runs with the ring gate's
+       assertion live.
+     - passed in the project's simulator on 7edc132
+   * - R40
+     - One gate over a bank that is written in parts (a service mask written
+       by 32-bit words) loads the words not written.
+     - serious
+     - One gate for each part, or none. The service masks are not gated in
+       this release.
+     - None needed while the masks keep their multiplexers.
+     - closed by design
+   * - R41
+     - A gated branch comes later than the ungated sinks of its clock, so
+       paths into it lose hold, and the ring's read clock may come after the
+       registers that drive the ring's address.
+     - moderate
+     - The flow repairs hold at FF in both modes, with the gates in place.
+     - Sign-off's hold at FF in both modes on G5.
+     - see G5
+   * - R42
+     - A gate on either side of the ``div2`` to ``div4`` gearbox eats its
+       hold margin of about 20 ps at FF.
+     - moderate
+     - The gearbox, the TSI data stages, the phase registers and the
+       synchronizers are never gated.
+     - The six-pair report on G5.
+     - closed by design
+   * - R43
+     - The TSI gate's enable path ends at the gate's clock pin, ahead of the
+       macro pin, and a gate in the macro's chain shrinks its lead at FF.
+     - moderate
+     - The gate stands beside the macro at the end of its chain, and the
+       chain is tuned with the gate in it. The enable comes from ``div2``
+       request registers and the ``clk_sys`` phase flop, all launched by
+       ``clk_sys`` edges.
+     - Gate enable slack at the top's global route: +170.7 ps at SS, +107.2
+       at FF; sign-off's timing of the gates on G5.
+     - see G5; the leads stay as in R32
+   * - R44
+     - The assertion that a gated clock rises only with its enable misses a
+       gate that passes too few edges, ``shift``, and netlists.
+     - moderate
+     - Too few edges leave a macro or bank behind, which the bench's data
+       checks find. The partition's gates also assert every edge in
+       ``shift``. Netlists are run by sign-off's gate-level simulation.
+     - ``scripts/gate_bench.sh`` on the workload; bad cases
+       ``tests/cases/*_gate_open.patch``; sign-off's gatesim on G5.
+     - passed in the project's simulator on 7edc132; sign-off's part see G5
+   * - R45
+     - An enable that is unknown after power-up makes its gated clock
+       unknown, and an RTL run may pass where a netlist run fails.
+     - moderate
+     - Each enable is made of registers that the reset clears.
+     - The four-state reset check on G5's netlists. It checks the divider
+       gates by name and the design's control outputs, not yet each new
+       gate by name.
+     - see G5
+   * - R46
+     - A scan link from an ungated flop into a gated bank can miss hold in
+       ``shift``, and a test enable of ``test_mode`` leaves the enables'
+       logic unobserved by scan.
+     - minor
+     - The flow repairs hold in ``shift`` too. This project tests scan by
+       flush only and has no capture mode, so the enables are tested by the
+       bench, not by scan.
+     - Scan flush of both levels' chains on G5's netlists.
+     - see G5
+   * - R47
+     - A map gate enabled by anything but the bank's own ``ce_in`` would
+       drop the commit's copy writes.
+     - serious
+     - The gate's enable is the very net that drives ``ce_in``.
+     - The bench's ``switch`` and ``registers`` runs (commits with copies).
+     - passed in the project's simulator on 7edc132
+   * - R48
+     - Scripts or constraints that find the divider gates by cell would take
+       the new gates for clock sources.
+     - moderate
+     - The constraints find the divider gates under the clocking unit by
+       name, and scan stitching follows a bank gate to its clock.
+     - Sign-off's timing group (clocks) on G5.
+     - see G5
+   * - R49
+     - A protection switch that needs a gated bank to change would wait for
+       an edge.
+     - moderate
+     - No gated bank lies on the fail or override path.
+     - The bench's ``protect`` run.
+     - passed in the project's simulator on 7edc132
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420
