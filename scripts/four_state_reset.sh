@@ -2,7 +2,7 @@
 # Four-state reset simulation of orewa_xc, on its RTL or on given netlists:
 # no control output unknown after reset, and the 14 clock gates known, at
 # their rates and in step once the divider is aligned, through a second
-# alignment too
+# alignment too, and the bank and macro gates known after the settle point
 # Usage: four_state_reset.sh [NETLIST...]; CHECK_SIM_ARGS adds plusargs
 set -uo pipefail
 
@@ -53,4 +53,4 @@ if [ $status -ne 0 ] || ! grep -q '^PASS four-state reset' "$out/sim.log"; then
   summary=$(grep -E '^four-state reset:' "$out/sim.log" | sed 's/^four-state reset: //' | paste -sd ';' -)
   fail "$design: ${summary:-no summary}, see $out/sim.log"
 fi
-echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step ($design)"
+echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step, 26 bank and macro gates known ($design)"

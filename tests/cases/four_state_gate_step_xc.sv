@@ -1,6 +1,7 @@
 // orewa_xc ports with every control output driven, and the fourteen clock
-// gates under the names a netlist gives them, enabled as in the design but
-// for partition 2's div2 gate, which opens on the other clk_sys cycle
+// gates and the bank and macro gates under the names a netlist gives them,
+// enabled as in the design but for partition 2's div2 gate, which opens on
+// the other clk_sys cycle
 module orewa_xc (
   input  logic         clk_sys,
   input  logic         sys_rst_n,
@@ -93,6 +94,28 @@ module orewa_xc (
   ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_sys_gate.u_gate  (.CLK(clk_sys), .ENA(1'b1), .SE(1'b0), .GCLK());
   ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_div2_gate.u_gate  (.CLK(clk_sys), .ENA(div2_enable), .SE(1'b0), .GCLK());
   ICGx2_ASAP7_75t_R \u_clocking.g_port[3].u_div4_gate.u_gate  (.CLK(clk_sys), .ENA(div4_enable), .SE(1'b0), .GCLK());
+
+  // Bank and macro gates, enabled by a register that the reset clears
+  logic bank_enable;
+
+  always_ff @(posedge clk_sys) begin
+    bank_enable <= sys_rst_n;
+  end
+
+  ICGx2_ASAP7_75t_R \u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_ingress[2].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_ingress[3].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_egress[0].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_egress[1].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_egress[2].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.g_egress[3].u_tsi.u_ram.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.u_map.g_bank[0].u_bank.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  ICGx2_ASAP7_75t_R \u_switch.u_map.g_bank[1].u_bank.u_clock_gate.u_gate  (.CLK(clk_sys), .ENA(bank_enable), .SE(1'b0), .GCLK());
+  orewa_port u_port0 (.clk_sys(clk_sys), .enable(bank_enable));
+  orewa_port u_port1 (.clk_sys(clk_sys), .enable(bank_enable));
+  orewa_port u_port2 (.clk_sys(clk_sys), .enable(bank_enable));
+  orewa_port u_port3 (.clk_sys(clk_sys), .enable(bank_enable));
 
   // Every output held low
   assign scan_out = '0;

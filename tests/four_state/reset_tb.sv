@@ -188,6 +188,96 @@ module reset_tb;
   assign gate_out[13] = dut.u_clocking.g_port[3].u_div4_gate.u_gate.GCLK;
 `endif
 
+  // Bank and macro gates: the TSI and map macros' gates and each
+  // partition's ring read and rx bank gates. Their enables come from
+  // registers that the resets clear, so from the settle point on each
+  // output must be known in both phases of clk_sys, whether it rises or not.
+  localparam int BANK_GATE_COUNT = 26;
+  string bank_gate_name [BANK_GATE_COUNT] = '{
+    "u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_ingress[2].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_ingress[3].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_egress[0].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_egress[1].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_egress[2].u_tsi.u_ram.u_clock_gate",
+    "u_switch.g_egress[3].u_tsi.u_ram.u_clock_gate",
+    "u_switch.u_map.g_bank[0].u_bank.u_clock_gate",
+    "u_switch.u_map.g_bank[1].u_bank.u_clock_gate",
+    "u_port0.u_ring_low.u_read_gate",
+    "u_port0.u_ring_high.u_read_gate",
+    "u_port0.u_rx_write.u_error_gate",
+    "u_port0.u_rx_write.u_capture_gate",
+    "u_port1.u_ring_low.u_read_gate",
+    "u_port1.u_ring_high.u_read_gate",
+    "u_port1.u_rx_write.u_error_gate",
+    "u_port1.u_rx_write.u_capture_gate",
+    "u_port2.u_ring_low.u_read_gate",
+    "u_port2.u_ring_high.u_read_gate",
+    "u_port2.u_rx_write.u_error_gate",
+    "u_port2.u_rx_write.u_capture_gate",
+    "u_port3.u_ring_low.u_read_gate",
+    "u_port3.u_ring_high.u_read_gate",
+    "u_port3.u_rx_write.u_error_gate",
+    "u_port3.u_rx_write.u_capture_gate"};
+  wire [BANK_GATE_COUNT-1:0] bank_gate_out;
+  int bank_gate_unknown [BANK_GATE_COUNT];
+`ifdef OREWA_NETLIST
+  assign bank_gate_out[0] = dut.\u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[1] = dut.\u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[2] = dut.\u_switch.g_ingress[2].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[3] = dut.\u_switch.g_ingress[3].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[4] = dut.\u_switch.g_egress[0].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[5] = dut.\u_switch.g_egress[1].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[6] = dut.\u_switch.g_egress[2].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[7] = dut.\u_switch.g_egress[3].u_tsi.u_ram.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[8] = dut.\u_switch.u_map.g_bank[0].u_bank.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[9] = dut.\u_switch.u_map.g_bank[1].u_bank.u_clock_gate.u_gate .GCLK;
+  assign bank_gate_out[10] = dut.u_port0.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[11] = dut.u_port0.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[12] = dut.u_port0.\u_rx_write.u_error_gate.u_gate .GCLK;
+  assign bank_gate_out[13] = dut.u_port0.\u_rx_write.u_capture_gate.u_gate .GCLK;
+  assign bank_gate_out[14] = dut.u_port1.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[15] = dut.u_port1.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[16] = dut.u_port1.\u_rx_write.u_error_gate.u_gate .GCLK;
+  assign bank_gate_out[17] = dut.u_port1.\u_rx_write.u_capture_gate.u_gate .GCLK;
+  assign bank_gate_out[18] = dut.u_port2.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[19] = dut.u_port2.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[20] = dut.u_port2.\u_rx_write.u_error_gate.u_gate .GCLK;
+  assign bank_gate_out[21] = dut.u_port2.\u_rx_write.u_capture_gate.u_gate .GCLK;
+  assign bank_gate_out[22] = dut.u_port3.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[23] = dut.u_port3.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[24] = dut.u_port3.\u_rx_write.u_error_gate.u_gate .GCLK;
+  assign bank_gate_out[25] = dut.u_port3.\u_rx_write.u_capture_gate.u_gate .GCLK;
+`else
+  assign bank_gate_out[0] = dut.u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[1] = dut.u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[2] = dut.u_switch.g_ingress[2].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[3] = dut.u_switch.g_ingress[3].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[4] = dut.u_switch.g_egress[0].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[5] = dut.u_switch.g_egress[1].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[6] = dut.u_switch.g_egress[2].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[7] = dut.u_switch.g_egress[3].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[8] = dut.u_switch.u_map.g_bank[0].u_bank.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[9] = dut.u_switch.u_map.g_bank[1].u_bank.u_clock_gate.u_gate.GCLK;
+  assign bank_gate_out[10] = dut.u_port0.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[11] = dut.u_port0.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[12] = dut.u_port0.u_rx_write.u_error_gate.u_gate.GCLK;
+  assign bank_gate_out[13] = dut.u_port0.u_rx_write.u_capture_gate.u_gate.GCLK;
+  assign bank_gate_out[14] = dut.u_port1.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[15] = dut.u_port1.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[16] = dut.u_port1.u_rx_write.u_error_gate.u_gate.GCLK;
+  assign bank_gate_out[17] = dut.u_port1.u_rx_write.u_capture_gate.u_gate.GCLK;
+  assign bank_gate_out[18] = dut.u_port2.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[19] = dut.u_port2.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[20] = dut.u_port2.u_rx_write.u_error_gate.u_gate.GCLK;
+  assign bank_gate_out[21] = dut.u_port2.u_rx_write.u_capture_gate.u_gate.GCLK;
+  assign bank_gate_out[22] = dut.u_port3.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[23] = dut.u_port3.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[24] = dut.u_port3.u_rx_write.u_error_gate.u_gate.GCLK;
+  assign bank_gate_out[25] = dut.u_port3.u_rx_write.u_capture_gate.u_gate.GCLK;
+`endif
+
   // The gates of one clock must also be in step at every sample: the
   // top's and the four partitions' div2 gates rise in the same clk_sys
   // cycle, and so do the div4 gates and the four clk_sys gates, through
@@ -208,6 +298,9 @@ module reset_tb;
       gate_unknown[index] = 0;
       gate_rises[index] = 0;
     end
+    for (int index = 0; index < BANK_GATE_COUNT; index++) begin
+      bank_gate_unknown[index] = 0;
+    end
     for (int group = 0; group < GROUP_COUNT; group++) begin
       gate_out_of_step[group] = 0;
     end
@@ -221,6 +314,11 @@ module reset_tb;
           gate_unknown[index]++;
         end else if (gate_count_on && gate_out[index] === 1'b1 && gate_last[index] === 1'b0) begin
           gate_rises[index]++;
+        end
+      end
+      for (int index = 0; index < BANK_GATE_COUNT; index++) begin
+        if (gate_count_on && $isunknown(bank_gate_out[index])) begin
+          bank_gate_unknown[index]++;
         end
       end
       for (int group = 0; group < GROUP_COUNT; group++) begin
@@ -258,6 +356,7 @@ module reset_tb;
   initial begin
     int failures;
     int gate_failures;
+    int bank_failures;
     repeat (4) @(posedge clk_sys);
 
     // Divider alignment with every reset held
@@ -335,6 +434,17 @@ module reset_tb;
     end
     $display("four-state reset: %0d clock gates in %0d clocks, %0d failures (unknown, wrong rate or out of step)", GATE_COUNT,
       GROUP_COUNT, gate_failures);
+    bank_failures = 0;
+    for (int index = 0; index < BANK_GATE_COUNT; index++) begin
+      if (bank_gate_unknown[index] != 0) begin
+        $display("FAIL bank gate %s unknown in %0d of %0d samples after the settle point", bank_gate_name[index],
+          bank_gate_unknown[index], 2 * CHECK_CYCLES);
+        bank_failures++;
+      end
+    end
+    $display("four-state reset: %0d bank and macro gates, %0d unknown after the settle point", BANK_GATE_COUNT,
+      bank_failures);
+    gate_failures += bank_failures;
     failures += gate_failures;
     if (failures != 0) begin
       $error("FAIL four-state reset");
