@@ -148,8 +148,9 @@ checks-cases:
 	$(call check_must_fail,flat_timing_rx,$(CHECK_CASE_RX_ENV) tclsh scripts/flat_timing.tcl)
 	$(call check_must_fail,slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_bad.v)
 	$(call check_must_fail,utilization,python3 scripts/utilization.py tests/cases/utilization_bad.def $(TECH_LEF) $(CHECK_CELL_LEFS))
-	$(call check_must_fail,four_state_reset,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases scripts/four_state_reset.sh tests/cases/four_state_bad_xc.sv)
-	$(call check_must_fail,four_state_gate_step,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gate_step scripts/four_state_reset.sh tests/cases/four_state_gate_step_xc.sv)
+	$(call check_must_fail,four_state_reset,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases scripts/four_state_reset.sh tests/cases/four_state_bad_xc.sv tests/cases/four_state_case_port.sv)
+	$(call check_must_fail,four_state_gate_step,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gate_step scripts/four_state_reset.sh tests/cases/four_state_gate_step_xc.sv tests/cases/four_state_case_port.sv)
+	$(call check_must_fail,four_state_bank_gate,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/bank_gate scripts/four_state_reset.sh tests/cases/four_state_bank_gate_xc.sv tests/cases/four_state_case_port.sv)
 	$(call check_must_fail,four_state_gates,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gates CHECK_SIM_ARGS=+skip_align scripts/four_state_reset.sh)
 	$(call check_must_fail,scan_flush,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases CHECK_MACRO_MODELS= scripts/scan_flush.sh partition tests/cases/scan_bad_chains.tsv tests/cases/scan_bad_port.v)
 
