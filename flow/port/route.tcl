@@ -21,7 +21,7 @@ if {$step eq "global"} {
   # Estimates on global routes read hold a few ps better than extraction
   # does, so ends left under the margin get padded and routed again here.
   route_detailed 10_global_route 11_route {
-    repair_routed_timing -hold_margin 5 -skip_layers \
+    repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -skip_layers \
       -extract_args [list -ext_model_file [env_list PLATFORM_DIR]/rcx_patterns.rules]
   }
 }

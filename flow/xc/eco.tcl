@@ -14,7 +14,7 @@ set eco_case_ports {scan_en}
 set eco_case_design_args {-slew_margin 25 -cap_margin 25}
 set eco_repair {
   source flow/xc/pin_trim.tcl
-  repair_routed_timing -hold_margin 5 -design_args {-slew_margin 25 -cap_margin 25} \
+  repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
     -extract_args [list -ext_model_file $rules]
 }
 source flow/common/eco.tcl

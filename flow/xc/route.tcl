@@ -39,7 +39,7 @@ if {$step eq "global"} {
   # where the limit is 0.32 on ten buffer inputs that passed here, so slew
   # and load keep 25 % in hand in this last round.
   route_detailed 8_global_route 9_route {
-    repair_routed_timing -hold_margin 5 -design_args {-slew_margin 25 -cap_margin 25} \
+    repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
       -extract_args [list -ext_model_file [env_list PLATFORM_DIR]/rcx_patterns.rules]
   }
 }
