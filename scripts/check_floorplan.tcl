@@ -13,6 +13,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# A bank's clock gate passes its clock on, so its flops share the domain of
+# the clock it gates
+proc gated_clock_source {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_clocking* [$inst getName]]} {
+      return [gated_clock_source [[$inst findITerm CLK] getNet]]
+    }
+  }
+  return $net
+}
+
 proc result {ok text} {
   global failures
   if {$ok} {
@@ -225,7 +238,7 @@ foreach bterm [$block getBTerms] {
       break
     }
     dict set seen [$next getName] $c
-    set clock [[$next findITerm CLK] getNet]
+    set clock [gated_clock_source [[$next findITerm CLK] getNet]]
     if {$last_clock ne "" && $clock ne $last_clock} {
       incr joins
     }
