@@ -134,7 +134,6 @@ module orewa_port
     .clk(rx_clk_int),
     .rx_rst_n(rx_rst_sync_n),
     .core_rst_n(rx_core_rst_sync_n),
-    .test_mode(test_mode),
     .rx_data(rx_data),
     .rx_slot(rx_slot),
     .rx_frame(rx_frame),

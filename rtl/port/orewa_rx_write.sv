@@ -10,7 +10,6 @@ module orewa_rx_write
   input  logic                      clk,
   input  logic                      rx_rst_n,
   input  logic                      core_rst_n,
-  input  logic                      test_mode,
 
   input  logic [LANE_BITS-1:0]      rx_data,
   input  logic [SLOT_BITS-1:0]      rx_slot,
@@ -64,9 +63,6 @@ module orewa_rx_write
   logic                      write_word;
   logic                      word_failed;
   logic [SLOT_BITS-1:0]      next_slot;
-
-  logic                      error_clock;
-  logic                      capture_clock;
 
   // Reset registers, one copy for the count and one for the held data
   always_ff @(posedge clk) begin
@@ -160,32 +156,11 @@ module orewa_rx_write
     end
   end
 
-  // Sequence errors, a wrapping count that the read side accumulates.
-  // The rx clock mux can make an edge at the instant test_mode falls, which
-  // the gates still pass on their test enable, so the checks below take
-  // test_mode as sampled before the edge as well.
-  orewa_clock_gate u_error_gate (
-    .clk_in(clk),
-    .enable(!hold_rst_q || sequence_error),
-    .test_enable(test_mode),
-    .clk_out(error_clock)
-  );
-
-  error_clock_rises_on_error : assert property (
-    @(posedge error_clock) disable iff (test_mode)
-      !hold_rst_q || (framed && ((slot_q != expected_slot) || (frame_q && (slot_q != '0)))) || test_mode
-      || $isunknown({hold_rst_q, framed, slot_q, expected_slot, frame_q})
-  );
-
-  // In shift each gate passes every high phase
-  error_clock_open_in_shift : assert property (
-    @(negedge clk) (test_mode && $past(test_mode)) |-> error_clock
-  );
-
-  always_ff @(posedge error_clock) begin
+  // Sequence errors, a wrapping count that the read side accumulates
+  always_ff @(posedge clk) begin
     if (!hold_rst_q) begin
       seq_errors <= '0;
-    end else begin
+    end else if (sequence_error) begin
       seq_errors <= seq_errors + 1'b1;
     end
   end
@@ -193,40 +168,17 @@ module orewa_rx_write
   // Slot-0 count and sequence errors, held for the read side. The error
   // count is copied at each capture, so it reaches the read side at the
   // re-alignment that follows every error.
-  orewa_clock_gate u_capture_gate (
-    .clk_in(clk),
-    .enable(!hold_rst_q || acquire),
-    .test_enable(test_mode),
-    .clk_out(capture_clock)
-  );
-
-  capture_clock_rises_on_acquire : assert property (
-    @(posedge capture_clock) disable iff (test_mode)
-      !hold_rst_q || (!framed && frame_q && (slot_q == '0) && (capture_wait == '0)) || test_mode
-      || $isunknown({hold_rst_q, framed, frame_q, slot_q, capture_wait})
-  );
-
-  capture_clock_open_in_shift : assert property (
-    @(negedge clk) (test_mode && $past(test_mode)) |-> capture_clock
-  );
-
-  always_ff @(posedge capture_clock) begin
+  always_ff @(posedge clk) begin
     if (!hold_rst_q) begin
       seq_error_count <= '0;
       slot0_count <= '0;
-    end else begin
-      slot0_count <= write_count;
-      seq_error_count <= seq_errors;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold_rst_q) begin
       capture_wait <= '0;
       toggle_request <= 1'b0;
       slot0_toggle <= 1'b0;
     end else begin
       if (acquire) begin
+        slot0_count <= write_count;
+        seq_error_count <= seq_errors;
         capture_wait <= 4'(CAPTURE_SPACING - 1);
       end else if (capture_wait != '0) begin
         capture_wait <= capture_wait - 1'b1;
