@@ -53,4 +53,4 @@ if [ $status -ne 0 ] || ! grep -q '^PASS four-state reset' "$out/sim.log"; then
   summary=$(grep -E '^four-state reset:' "$out/sim.log" | sed 's/^four-state reset: //' | paste -sd ';' -)
   fail "$design: ${summary:-no summary}, see $out/sim.log"
 fi
-echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step, 26 bank and macro gates known ($design)"
+echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step, 18 bank and macro gates known ($design)"

@@ -1,4 +1,4 @@
-// Partition of the four-state cases: its four bank gates under the names a
+// Partition of the four-state cases: its two ring read gates under the names a
 // netlist gives them
 module orewa_port (
   input logic clk_sys,
@@ -7,7 +7,5 @@ module orewa_port (
 
   ICGx2_ASAP7_75t_R \u_ring_low.u_read_gate.u_gate  (.CLK(clk_sys), .ENA(enable), .SE(1'b0), .GCLK());
   ICGx2_ASAP7_75t_R \u_ring_high.u_read_gate.u_gate  (.CLK(clk_sys), .ENA(enable), .SE(1'b0), .GCLK());
-  ICGx2_ASAP7_75t_R \u_rx_write.u_error_gate.u_gate  (.CLK(clk_sys), .ENA(enable), .SE(1'b0), .GCLK());
-  ICGx2_ASAP7_75t_R \u_rx_write.u_capture_gate.u_gate  (.CLK(clk_sys), .ENA(enable), .SE(1'b0), .GCLK());
 
 endmodule

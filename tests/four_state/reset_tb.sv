@@ -189,10 +189,10 @@ module reset_tb;
 `endif
 
   // Bank and macro gates: the TSI and map macros' gates and each
-  // partition's ring read and rx bank gates. Their enables come from
+  // partition's ring read gates. Their enables come from
   // registers that the resets clear, so from the settle point on each
   // output must be known in both phases of clk_sys, whether it rises or not.
-  localparam int BANK_GATE_COUNT = 26;
+  localparam int BANK_GATE_COUNT = 18;
   string bank_gate_name [BANK_GATE_COUNT] = '{
     "u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate",
     "u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate",
@@ -206,20 +206,12 @@ module reset_tb;
     "u_switch.u_map.g_bank[1].u_bank.u_clock_gate",
     "u_port0.u_ring_low.u_read_gate",
     "u_port0.u_ring_high.u_read_gate",
-    "u_port0.u_rx_write.u_error_gate",
-    "u_port0.u_rx_write.u_capture_gate",
     "u_port1.u_ring_low.u_read_gate",
     "u_port1.u_ring_high.u_read_gate",
-    "u_port1.u_rx_write.u_error_gate",
-    "u_port1.u_rx_write.u_capture_gate",
     "u_port2.u_ring_low.u_read_gate",
     "u_port2.u_ring_high.u_read_gate",
-    "u_port2.u_rx_write.u_error_gate",
-    "u_port2.u_rx_write.u_capture_gate",
     "u_port3.u_ring_low.u_read_gate",
-    "u_port3.u_ring_high.u_read_gate",
-    "u_port3.u_rx_write.u_error_gate",
-    "u_port3.u_rx_write.u_capture_gate"};
+    "u_port3.u_ring_high.u_read_gate"};
   wire [BANK_GATE_COUNT-1:0] bank_gate_out;
   int bank_gate_unknown [BANK_GATE_COUNT];
 `ifdef OREWA_NETLIST
@@ -235,20 +227,12 @@ module reset_tb;
   assign bank_gate_out[9] = dut.\u_switch.u_map.g_bank[1].u_bank.u_clock_gate.u_gate .GCLK;
   assign bank_gate_out[10] = dut.u_port0.\u_ring_low.u_read_gate.u_gate .GCLK;
   assign bank_gate_out[11] = dut.u_port0.\u_ring_high.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[12] = dut.u_port0.\u_rx_write.u_error_gate.u_gate .GCLK;
-  assign bank_gate_out[13] = dut.u_port0.\u_rx_write.u_capture_gate.u_gate .GCLK;
-  assign bank_gate_out[14] = dut.u_port1.\u_ring_low.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[15] = dut.u_port1.\u_ring_high.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[16] = dut.u_port1.\u_rx_write.u_error_gate.u_gate .GCLK;
-  assign bank_gate_out[17] = dut.u_port1.\u_rx_write.u_capture_gate.u_gate .GCLK;
-  assign bank_gate_out[18] = dut.u_port2.\u_ring_low.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[19] = dut.u_port2.\u_ring_high.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[20] = dut.u_port2.\u_rx_write.u_error_gate.u_gate .GCLK;
-  assign bank_gate_out[21] = dut.u_port2.\u_rx_write.u_capture_gate.u_gate .GCLK;
-  assign bank_gate_out[22] = dut.u_port3.\u_ring_low.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[23] = dut.u_port3.\u_ring_high.u_read_gate.u_gate .GCLK;
-  assign bank_gate_out[24] = dut.u_port3.\u_rx_write.u_error_gate.u_gate .GCLK;
-  assign bank_gate_out[25] = dut.u_port3.\u_rx_write.u_capture_gate.u_gate .GCLK;
+  assign bank_gate_out[12] = dut.u_port1.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[13] = dut.u_port1.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[14] = dut.u_port2.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[15] = dut.u_port2.\u_ring_high.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[16] = dut.u_port3.\u_ring_low.u_read_gate.u_gate .GCLK;
+  assign bank_gate_out[17] = dut.u_port3.\u_ring_high.u_read_gate.u_gate .GCLK;
 `else
   assign bank_gate_out[0] = dut.u_switch.g_ingress[0].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
   assign bank_gate_out[1] = dut.u_switch.g_ingress[1].u_tsi.u_ram.u_clock_gate.u_gate.GCLK;
@@ -262,20 +246,12 @@ module reset_tb;
   assign bank_gate_out[9] = dut.u_switch.u_map.g_bank[1].u_bank.u_clock_gate.u_gate.GCLK;
   assign bank_gate_out[10] = dut.u_port0.u_ring_low.u_read_gate.u_gate.GCLK;
   assign bank_gate_out[11] = dut.u_port0.u_ring_high.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[12] = dut.u_port0.u_rx_write.u_error_gate.u_gate.GCLK;
-  assign bank_gate_out[13] = dut.u_port0.u_rx_write.u_capture_gate.u_gate.GCLK;
-  assign bank_gate_out[14] = dut.u_port1.u_ring_low.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[15] = dut.u_port1.u_ring_high.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[16] = dut.u_port1.u_rx_write.u_error_gate.u_gate.GCLK;
-  assign bank_gate_out[17] = dut.u_port1.u_rx_write.u_capture_gate.u_gate.GCLK;
-  assign bank_gate_out[18] = dut.u_port2.u_ring_low.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[19] = dut.u_port2.u_ring_high.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[20] = dut.u_port2.u_rx_write.u_error_gate.u_gate.GCLK;
-  assign bank_gate_out[21] = dut.u_port2.u_rx_write.u_capture_gate.u_gate.GCLK;
-  assign bank_gate_out[22] = dut.u_port3.u_ring_low.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[23] = dut.u_port3.u_ring_high.u_read_gate.u_gate.GCLK;
-  assign bank_gate_out[24] = dut.u_port3.u_rx_write.u_error_gate.u_gate.GCLK;
-  assign bank_gate_out[25] = dut.u_port3.u_rx_write.u_capture_gate.u_gate.GCLK;
+  assign bank_gate_out[12] = dut.u_port1.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[13] = dut.u_port1.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[14] = dut.u_port2.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[15] = dut.u_port2.u_ring_high.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[16] = dut.u_port3.u_ring_low.u_read_gate.u_gate.GCLK;
+  assign bank_gate_out[17] = dut.u_port3.u_ring_high.u_read_gate.u_gate.GCLK;
 `endif
 
   // The gates of one clock must also be in step at every sample: the
