@@ -441,9 +441,10 @@ alone before the gates were built; trial clock trees of the partition
        made only of its load condition, stays low through a core reset, so
        it keeps its old value after the reset.
      - serious
-     - Every gated bank's enable includes the reset that clears it (the rx
-       error and held-count banks). The alignment contexts, which have no
-       reset, stay ungated.
+     - Every gated bank's enable includes the reset that clears it. No
+       register bank with a reset is gated in this release (the rx error
+       and held-count banks were gated so in G5 and then left out), and the
+       alignment contexts, which have no reset, stay ungated.
      - The bench's ``sysreset`` (seeds 1 and 2) and ``rxreset`` runs with
        the gates' assertions live.
      - passed in the project's simulator on 7edc132 (``scripts/gate_bench.sh``)
