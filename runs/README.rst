@@ -348,6 +348,90 @@ beside each run that decided something.
      -
      - 1,091 hold cells (G4 1,295)
      - ``hold_repair_k1.rst``
+   * - E1
+     - ``orewa_port``
+     - 52a3589 and the gates
+     - global route: every bank gate; latest div2 166.2 ps at the tree stage (G4 149.8)
+     - +183.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - 2
+     - -
+     - -
+     - 11,442
+     - ``gating_g5.rst``
+   * - E2
+     - ``orewa_port``
+     - as E1
+     - global route: E1 without the context gates; latest div2 164.5 ps
+     - +176.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - -
+     - -
+     - 11,983
+     - ``gating_g5.rst``
+   * - E3
+     - ``orewa_port``
+     - as E1
+     - global route: ring read and rx gates only; latest div2 158.2 ps
+     - +153.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - -
+     - -
+     - 12,478
+     - ``gating_g5.rst``
+   * - E4
+     - ``orewa_port``
+     - as E3
+     - clock trees: ring gates fed from the root; latest div2 187.9 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``gating_g5.rst``
+   * - E5
+     - ``orewa_port``
+     - as E1
+     - clock trees: E1 with ring gates as in E4; latest div2 174.7 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``gating_g5.rst``
+   * - G5
+     - both
+     - eed2ca0
+     - ``make signoff`` from a clean checkout: FAIL at ``orewa_port`` (crossings) and ``orewa_xc`` (gatesim); power about 228 mW
+     - +169.9 (port)
+     - 0
+     - +6.7 (port)
+     - 0
+     - passed
+     - 93,138 die
+     - 12,479 a partition, 56,159 top
+     - ``gating_g5.rst``
+   * - E7
+     - both
+     - 6e4299a
+     - final stage of both levels, rx gates gone; partition crossings pass
+     - +142.0 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     - 12,679 a partition, 55,555 top
+     - ``gating_g5.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
 clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
