@@ -113,13 +113,15 @@ Two failures came from the rx bank gates and the scan chains.
 - The top's gate-level runs of the bench's ``align`` test failed on the
   final netlist alone (the synthesis netlist passes): in the scan shift
   window ``s_axi_arready`` never rose. The bench holds ``test_mode`` and
-  ``scan_en`` high for 64 ``clk_sys`` cycles and expects the AXI4-Lite
-  outputs to move. In G4 ``u_axi_slave.arready_q`` stood 16 flops behind
-  ``scan_in[0]``; in G5 placement moved it and the stitching by location
-  put it at position 543 of chain 0, where the shifted contents never
-  raise ``arready_q`` and ``core_ready`` together in 64 cycles. Not fixed
-  here: the chain order must keep the AXI4-Lite handshake flops near the
-  head of a chain.
+  ``scan_en`` high for 64 ``clk_sys`` cycles with ``scan_in`` at 0 and
+  expects the AXI4-Lite outputs to move. ``s_axi_arready`` is
+  ``arready_q`` and ``core_ready``, and ``core_ready`` needs
+  ``u_axi_slave.settle[2]``. In G5 the stitching by location put
+  ``settle[2]`` at the head of chain 4, where it takes ``scan_in`` and holds
+  0 through the whole window (in G4 it stood at position 126 of chain 7 and
+  passed other contents by). Not fixed here: the chain order must keep
+  ``settle[2]`` off a chain's head, or at a place where the shifted
+  contents raise it within 64 cycles.
 
 The macro gates pass the bench in the project's simulator with every
 assertion live (12 runs), and sign-off's bench, mutants, coverage, timing,
@@ -131,7 +133,8 @@ lead at FF fell to 36 ps, so review row R32 stays open.
 E7
 --
 
-E7 builds both levels from the design of 6e4299a (the rx gates gone), to the final stage on 4 threads. The partition holds 12,679
+E7 builds both levels from the design of 6e4299a (the rx gates gone), to
+the final stage on 4 threads. The partition holds 12,679
 placed cells (1,374 hold cells, 1,261 of them placed after the clock tree),
 the top 55,555 (2,154 hold cells), 106,271 in all, and the flow's timing
 is met at both levels. The partition's crossing check passes.
