@@ -411,7 +411,7 @@ beside each run that decided something.
    * - G5
      - both
      - eed2ca0
-     - ``make signoff`` from a clean checkout: FAIL at ``orewa_port`` (crossings) and ``orewa_xc`` (gatesim); power about 228 mW
+     - ``make signoff`` from a clean checkout: FAIL at ``orewa_port`` (crossings) and ``orewa_xc`` (gatesim, levels), flat hold -4.7 ps at FF; power 227.87 mW
      - +169.9 (port)
      - 0
      - +6.7 (port)

@@ -74,7 +74,10 @@ G5
      - FAIL: crossings (27 passed)
    * - ``orewa_xc`` sign-off
      - PASS (28)
-     - FAIL: gatesim (23 of 24)
+     - FAIL: gatesim (23 of 24), levels
+   * - power at TT on the workload, sign-off
+     - 240.5 mW
+     - 227.87 mW
    * - partition power at TT on the workload (sign-off)
      - 22.39 mW
      - 20.73 mW
@@ -84,9 +87,6 @@ G5
    * - top's own standard cells (sign-off's instances)
      - 22.17 mW
      - 22.19 mW
-   * - power in all, with the limits' fixed 100 mW and four partitions
-     - 240.5 mW
-     - 227.9 mW (estimate from the instances, 5.3% less)
    * - placed cells, partition / top
      - 12,666 / 58,360
      - 12,479 / 56,159
@@ -100,7 +100,26 @@ G5
      - 40.6 and 53.5 ps
      - 36.0 and 36.4 ps
 
-Two failures came from the rx bank gates and the scan chains.
+Sign-off's power at the top is 227.87 mW, 12.6 mW (5.3%) below G4. The
+project's checks that ran passed (clock tree, clock pairs, SLVT share,
+utilization, four-state reset with the 26 gates of G5, scan flush of both
+levels, and the clock gate bench) but for flat timing. The clock tree check
+gives ``div2`` at most 372.6 ps at the top's registers and 379.6 ps in the
+partitions (G4 394.9 and 398.0, limit 420), ``clk_sys`` 313.7 to 338.0 ps at
+the top (350), and a ``clk_sys`` skew across the hierarchy of 60.0 ps (100),
+so G5's partitions have about 40 ps of ``div2`` room where G4's trees left
+22; the ``div2`` bank gates of E1 may fit there and should be tried again.
+
+Three failures remain, two from the rx bank gates and the scan chains and
+one from the hold repair.
+
+- Flat timing misses hold at FF by 4.7 ps on two top-level paths in both
+  modes, the worst ``s_axi_wdata[29]`` to ``u_axi_slave.reg_wdata[29]/D``
+  (sign-off's own worst hold at the top is +2.1 ps, at the partition +6.7
+  ps). With hold repair on missed ends only at detailed route and ECO, such
+  ends are left just over the flow's 5 ps, where G4's repair had padded
+  them, and flat timing reads them worse. The repair on extracted wires
+  needs a larger margin with ``-hold_missed_only``, which was not tried.
 
 - The partition's crossing check failed on the held slot-0 count: with its
   source registers behind a gate, scan stitching put them where
@@ -125,9 +144,10 @@ Two failures came from the rx bank gates and the scan chains.
 
 The macro gates pass the bench in the project's simulator with every
 assertion live (12 runs), and sign-off's bench, mutants, coverage, timing,
-power and the other groups passed at both levels. The clock gates cut the
-SRAMs' Liberty power by 6.0 mW at the top and 6.6 mW over the four
-partitions, as the baseline predicted (6.0 and 7.0). The west TSI pair's
+power, drc and the other groups passed at both levels; the top's levels
+check failed only because the partition's report did. The clock gates cut the
+top's SRAM power by 6.0 mW and the four partitions' power by 6.6 mW, as the
+baseline predicted for their SRAMs (6.0 and 7.0). The west TSI pair's
 lead at FF fell to 36 ps, so review row R32 stays open.
 
 E7
@@ -139,7 +159,7 @@ placed cells (1,374 hold cells, 1,261 of them placed after the clock tree),
 the top 55,555 (2,154 hold cells), 106,271 in all, and the flow's timing
 is met at both levels. The partition's crossing check passes.
 
-Not run: sign-off of E7, and the project's checks on G5 beyond what the
-record names. Targets of release 1.2 after this first attempt: power about
-228 mW against at most 216, placed cells about 106,100 against at most
-104,000; both stay open.
+Short excerpts of G5's sign-off are in ``excerpts/signoff_G5.txt``. Not
+run: sign-off of E7. Targets of release 1.2 after this first attempt:
+power 227.87 mW against at most 216, placed cells about 106,100 against at
+most 104,000; both stay open.
