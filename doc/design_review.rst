@@ -494,7 +494,9 @@ alone before the gates were built; trial clock trees of the partition
      - moderate
      - The flow repairs hold at FF in both modes, with the gates in place.
      - Sign-off's hold at FF in both modes on G5.
-     - see G5
+     - passed in G5 (sign-off's hold +6.7 ps at the partition, +2.1 at the
+       top); flat timing missed by 4.7 ps on two top input paths with no
+       gate on them (``runs/gating_g5.rst``)
    * - R42
      - A gate on either side of the ``div2`` to ``div4`` gearbox eats its
        hold margin of about 20 ps at FF.
@@ -513,7 +515,8 @@ alone before the gates were built; trial clock trees of the partition
        ``clk_sys`` edges.
      - Gate enable slack at the top's global route: +170.7 ps at SS, +107.2
        at FF; sign-off's timing of the gates on G5.
-     - see G5; the leads stay as in R32
+     - passed in G5 (sign-off's timing, gating checks included); the west
+       pair's leads fell to 36 ps at FF, see R32
    * - R44
      - The assertion that a gated clock rises only with its enable misses a
        gate that passes too few edges, ``shift``, and netlists.
@@ -523,7 +526,9 @@ alone before the gates were built; trial clock trees of the partition
        ``shift``. Netlists are run by sign-off's gate-level simulation.
      - ``scripts/gate_bench.sh`` on the workload; bad cases
        ``tests/cases/*_gate_open.patch``; sign-off's gatesim on G5.
-     - passed in the project's simulator on 7edc132; sign-off's part see G5
+     - passed in the project's simulator on 7edc132; sign-off's gatesim on
+       G5 failed on the bench's scan-shift window, not on a gate
+       (``runs/gating_g5.rst``)
    * - R45
      - An enable that is unknown after power-up makes its gated clock
        unknown, and an RTL run may pass where a netlist run fails.
@@ -532,7 +537,8 @@ alone before the gates were built; trial clock trees of the partition
      - The four-state reset check on G5's netlists. It checks the divider
        gates by name and the design's control outputs, not yet each new
        gate by name.
-     - see G5
+     - passed on G5's netlists, with all 26 gates of G5 named and known
+       from the settle point; fails on ``four_state_bank_gate_xc.sv``
    * - R46
      - A scan link from an ungated flop into a gated bank can miss hold in
        ``shift``, and a test enable of ``test_mode`` leaves the enables'
@@ -542,7 +548,7 @@ alone before the gates were built; trial clock trees of the partition
        flush only and has no capture mode, so the enables are tested by the
        bench, not by scan.
      - Scan flush of both levels' chains on G5's netlists.
-     - see G5
+     - passed in G5
    * - R47
      - A map gate enabled by anything but the bank's own ``ce_in`` would
        drop the commit's copy writes.
@@ -557,7 +563,7 @@ alone before the gates were built; trial clock trees of the partition
      - The constraints find the divider gates under the clocking unit by
        name, and scan stitching follows a bank gate to its clock.
      - Sign-off's timing group (clocks) on G5.
-     - see G5
+     - passed in G5
    * - R49
      - A protection switch that needs a gated bank to change would wait for
        an edge.
