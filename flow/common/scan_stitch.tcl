@@ -219,6 +219,61 @@ proc keep_synchronizers {chains chain_max} {
   return $ordered
 }
 
+# A flop that follows another on its chain
+# The follower is taken from wherever it fell and put right after the leader,
+# so that in shift it takes the leader's inverted output one clk_sys cycle
+# later. Both must be on a chain, and on the same clock.
+# Each is named by a pattern that must match exactly one scan flop.
+proc one_scan_flop {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan_stitch: [llength $found] scan flops match $pattern, one expected"
+  }
+  return [lindex $found 0]
+}
+
+proc follow_on_chain {chains leader_pattern follower_pattern chain_max} {
+  set leader [one_scan_flop $leader_pattern]
+  set follower [one_scan_flop $follower_pattern]
+  set leader_name [$leader getName]
+  set follower_name [$follower getName]
+  set leader_clock [clock_root [[$leader findITerm CLK] getNet]]
+  set follower_clock [clock_root [[$follower findITerm CLK] getNet]]
+  if {$leader_clock ne $follower_clock} {
+    error "scan_stitch: $leader_name ($leader_clock) and $follower_name ($follower_clock) are on different clocks"
+  }
+  set from -1
+  set to -1
+  for {set c 0} {$c < [llength $chains]} {incr c} {
+    if {[lsearch -exact [lindex $chains $c] $follower] >= 0} {
+      set from $c
+    }
+    if {[lsearch -exact [lindex $chains $c] $leader] >= 0} {
+      set to $c
+    }
+  }
+  if {$from < 0 || $to < 0} {
+    error "scan_stitch: $leader_name or $follower_name is on no chain"
+  }
+  set source [lindex $chains $from]
+  set at [lsearch -exact $source $follower]
+  lset chains $from [lreplace $source $at $at]
+  set target [lindex $chains $to]
+  set here [lsearch -exact $target $leader]
+  set target [linsert $target [expr {$here + 1}] $follower]
+  if {[llength $target] > $chain_max} {
+    error "scan_stitch: a chain of [llength $target] flops, over $chain_max"
+  }
+  lset chains $to $target
+  puts "scan_stitch: $follower_name follows $leader_name on chain $to, position [expr {$here + 1}]"
+  return $chains
+}
+
 # Stitch chain c from scan_in[c] to scan_out[c]
 proc stitch_chains {chains makers} {
   set db [ord::get_db]

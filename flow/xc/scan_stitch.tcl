@@ -62,6 +62,14 @@ set chains [lmap chain $chains {
 }]
 
 set chains [keep_synchronizers $chains $scan_chain_max]
+
+# The AXI4-Lite read ready is arready_q and core_ready, and in shift, where
+# the reset synchronizers pass, core_ready is settle[2]. With settle[2]
+# right behind arready_q, the ready output is high in shift only in the
+# cycle after arready_q's shifted content rises, so it rises and falls with
+# the contents that pass, never stays high for two clk_sys cycles, and does
+# not depend on where else the placer put the two flops.
+set chains [follow_on_chain $chains {u_axi_slave.arready_q[$]*} {u_axi_slave.settle\\\[2\\\][$]*} $scan_chain_max]
 stitch_chains $chains $makers
 
 global_connect
