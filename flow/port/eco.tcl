@@ -8,12 +8,13 @@ set_dont_use [env_list DONT_USE]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Sign-off's extraction read up to 8 % more slew than the flow's, so slew
-# and load keep 25 % in hand, and hold keeps 5 ps.
+# and load keep 25 % in hand, and missed hold ends are padded to 10 ps,
+# the margin of the detailed routing step.
 set eco_stage 11_eco
 set eco_case_ports {scan_en}
 set eco_case_design_args {-slew_margin 25 -cap_margin 25}
 set eco_repair {
-  repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
+  repair_routed_timing -hold_margin 10 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
     -extract_args [list -ext_model_file $rules]
 }
 source flow/common/eco.tcl

@@ -20,8 +20,11 @@ if {$step eq "global"} {
   # Hold on the extracted wires
   # Estimates on global routes read hold a few ps better than extraction
   # does, so ends left under the margin get padded and routed again here.
+  # Only missed ends are padded, so the margin is what such an end keeps:
+  # 10 ps, since flat timing across the hierarchy reads hold inside the
+  # partition 4 to 6 ps worse than the partition alone.
   route_detailed 10_global_route 11_route {
-    repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -skip_layers \
+    repair_routed_timing -hold_margin 10 -hold_args {-hold_missed_only} -skip_layers \
       -extract_args [list -ext_model_file [env_list PLATFORM_DIR]/rcx_patterns.rules]
   }
 }

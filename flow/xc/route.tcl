@@ -34,12 +34,16 @@ if {$step eq "global"} {
   # Hold on the extracted wires
   # Estimates on global routes read hold a few ps better than extraction
   # does, so ends left under the margin get padded and routed again here.
+  # Only missed ends are padded, so the margin is what such an end keeps.
+  # With 5 ps, flat timing across the hierarchy read two top input paths
+  # 6.8 ps worse than sign-off at the top alone and missed them by 4.7 ps
+  # (run G5), so the top keeps 15 ps here.
   # Late long nets may move to faster layers, which the scan pins' long
   # wires to the west edge need. Sign-off's extraction read 0.347 ns of slew
   # where the limit is 0.32 on ten buffer inputs that passed here, so slew
   # and load keep 25 % in hand in this last round.
   route_detailed 8_global_route 9_route {
-    repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
+    repair_routed_timing -hold_margin 15 -hold_args {-hold_missed_only} -design_args {-slew_margin 25 -cap_margin 25} \
       -extract_args [list -ext_model_file [env_list PLATFORM_DIR]/rcx_patterns.rules]
   }
 }
