@@ -16,6 +16,7 @@ module orewa_align
   input  logic                                 clk_div2,
   input  logic                                 sys_rst_n,
   input  logic                                 div2_rst_n,
+  input  logic                                 test_mode,
 
   input  logic [SLOT_BITS-1:0]                 ctl_slot,
 
@@ -84,6 +85,7 @@ module orewa_align
 
   // Contexts
   logic [PHASE_BITS-1:0]         context_base [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0]       context_clock;
 
   // Visit pipeline
   logic [SLOT_BITS-1:0]          slot_s0;
@@ -150,6 +152,10 @@ module orewa_align
   logic [LANE_BITS-1:0]          lane1_capture;
   logic [LANE_BITS-1:0]          lane0_hold;
   logic [LANE_BITS-1:0]          lane1_hold;
+
+  // Gated div2 clocks of the status registers
+  logic                          error_clock;
+  logic                          realign_clock;
 
   always_ff @(posedge clk_sys) begin
     sys_rst_q <= sys_rst_n;
@@ -255,19 +261,56 @@ module orewa_align
   assign seq_error_delta = seq_error_held - seq_error_seen;
   assign seq_error_sum = {1'b0, seq_errors} + 17'(seq_error_delta);
 
-  always_ff @(posedge clk_div2) begin
+  // The error registers load once after each alignment, and the realign
+  // count at each alignment until it saturates
+  orewa_clock_gate u_error_gate (
+    .clk_in(clk_div2),
+    .enable(!div2_rst_q || load_pipe[0]),
+    .test_enable(test_mode),
+    .clk_out(error_clock)
+  );
+
+  error_clock_rises_on_load : assert property (
+    @(posedge error_clock) disable iff (test_mode)
+      !div2_rst_q || load_pipe[0] || $isunknown({div2_rst_q, load_pipe[0]})
+  );
+
+  // In shift each gate passes every high phase
+  error_clock_open_in_shift : assert property (
+    @(negedge clk_div2) (test_mode && $past(test_mode)) |-> error_clock
+  );
+
+  always_ff @(posedge error_clock) begin
     if (!div2_rst_q) begin
       seq_errors <= '0;
       seq_error_seen <= '0;
+    end else begin
+      seq_errors <= seq_error_sum[16] ? '1 : seq_error_sum[15:0];
+      seq_error_seen <= seq_error_held;
+    end
+  end
+
+  orewa_clock_gate u_realign_gate (
+    .clk_in(clk_div2),
+    .enable(!div2_rst_q || (load_event && realign_count != '1)),
+    .test_enable(test_mode),
+    .clk_out(realign_clock)
+  );
+
+  realign_clock_rises_on_count : assert property (
+    @(posedge realign_clock) disable iff (test_mode)
+      !div2_rst_q || (load_event && !(&realign_count)) || $isunknown({div2_rst_q, load_event, realign_count})
+  );
+
+  realign_clock_open_in_shift : assert property (
+    @(negedge clk_div2) (test_mode && $past(test_mode)) |-> realign_clock
+  );
+
+  always_ff @(posedge realign_clock) begin
+    if (!div2_rst_q) begin
       realign_count <= '0;
     end else begin
-      if (load_pipe[0]) begin
-        seq_errors <= seq_error_sum[16] ? '1 : seq_error_sum[15:0];
-        seq_error_seen <= seq_error_held;
-      end
-      if (load_event && realign_count != '1) begin
-        realign_count <= realign_count + 1'b1;
-      end
+      realign_count <= realign_count + 1'b1;
     end
   end
 
@@ -397,13 +440,27 @@ module orewa_align
   assign next_base = base_s3 + PHASE_BITS'(advance_s3) * SLOT_STRIDE;
   assign dropped_sum = {1'b0, dropped_count} + 17'(skipped_s3);
 
-  always_ff @(posedge clk_div2) begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (load_pipe[1]) begin
-        context_base[c] <= align_base;
-      end else if (writeback_s3 && keep_s3 && (index_s3 == INDEX_BITS'(c))) begin
-        context_base[c] <= next_base;
-      end
+  // Each context is clocked only at an alignment or at its own write-back
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_context
+    orewa_clock_gate u_gate (
+      .clk_in(clk_div2),
+      .enable(load_pipe[1] || (writeback_s3 && keep_s3 && (index_s3 == INDEX_BITS'(c)))),
+      .test_enable(test_mode),
+      .clk_out(context_clock[c])
+    );
+
+    context_clock_rises_on_update : assert property (
+      @(posedge context_clock[c]) disable iff (test_mode)
+        load_pipe[1] || (writeback_s3 && valid_s3 && aligned && !drop_s3 && (index_s3 == INDEX_BITS'(c)))
+        || $isunknown({load_pipe[1], writeback_s3, valid_s3, aligned, drop_s3, index_s3})
+    );
+
+    context_clock_open_in_shift : assert property (
+      @(negedge clk_div2) (test_mode && $past(test_mode)) |-> context_clock[c]
+    );
+
+    always_ff @(posedge context_clock[c]) begin
+      context_base[c] <= load_pipe[1] ? align_base : next_base;
     end
   end
 

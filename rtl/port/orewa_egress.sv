@@ -9,6 +9,7 @@ module orewa_egress
   input  logic                 clk_div4,
   input  logic                 div2_rst_n,
   input  logic                 div4_rst_n,
+  input  logic                 test_mode,
 
   input  logic                 ctl_commit,
   input  logic [WORD_BITS-1:0] egr_data,
@@ -40,6 +41,8 @@ module orewa_egress
   logic [SLOT_BITS-1:0] slot_e0;
   logic                 commit_e0;
 
+  logic [MASK_WORDS-1:0] shadow_clock;
+  logic                 active_clock;
   logic [MASK_SPAN-1:0] shadow_span;
   logic [MASK_SPAN-1:0] active_span;
   logic                 in_service;
@@ -53,6 +56,7 @@ module orewa_egress
   logic [WORD_BITS-1:0] hold_data;
   logic [LANES-1:0]     hold_valid;
   logic [PAIR_BITS-1:0] hold_pair;
+  logic                 hold_clock;
   logic                 pair_ok;
 
   always_ff @(posedge clk_div2) begin
@@ -82,29 +86,56 @@ module orewa_egress
   end
 
   // Service masks. A commit copies the shadow as it stood before a write in
-  // the same cycle.
-  always_ff @(posedge clk_div2) begin
-    if (!div2_rst_q) begin
-      shadow_mask <= '0;
-    end else begin
-      for (int word = 0; word < MASK_WORDS; word++) begin
-        if (mask_write[word]) begin
-          for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            if (word * 32 + bit_index < NUM_SLOTS) begin
-              shadow_mask[word*32+bit_index] <= mask_wdata[bit_index];
-            end
-          end
-        end
-      end
+  // the same cycle. Each shadow word and the active mask are clocked only
+  // when written, committed or reset.
+  for (genvar word = 0; word < MASK_WORDS; word++) begin : g_shadow
+    localparam int LOW = word * 32;
+    localparam int WIDTH = (NUM_SLOTS - LOW < 32) ? NUM_SLOTS - LOW : 32;
+
+    logic [WIDTH-1:0] mask_word;
+
+    orewa_clock_gate u_gate (
+      .clk_in(clk_div2),
+      .enable(!div2_rst_q || mask_write[word]),
+      .test_enable(test_mode),
+      .clk_out(shadow_clock[word])
+    );
+
+    shadow_clock_rises_on_write : assert property (
+      @(posedge shadow_clock[word]) disable iff (test_mode)
+        !div2_rst_q || mask_write[word] || $isunknown({div2_rst_q, mask_write[word]})
+    );
+
+    // In shift each gate passes every high phase
+    shadow_clock_open_in_shift : assert property (
+      @(negedge clk_div2) (test_mode && $past(test_mode)) |-> shadow_clock[word]
+    );
+
+    always_ff @(posedge shadow_clock[word]) begin
+      mask_word <= div2_rst_q ? mask_wdata[WIDTH-1:0] : '0;
     end
+
+    assign shadow_mask[LOW+:WIDTH] = mask_word;
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (!div2_rst_q) begin
-      active_mask <= '0;
-    end else if (commit_e0) begin
-      active_mask <= shadow_mask;
-    end
+  orewa_clock_gate u_active_gate (
+    .clk_in(clk_div2),
+    .enable(!div2_rst_q || commit_e0),
+    .test_enable(test_mode),
+    .clk_out(active_clock)
+  );
+
+  active_clock_rises_on_commit : assert property (
+    @(posedge active_clock) disable iff (test_mode)
+      !div2_rst_q || commit_e0 || $isunknown({div2_rst_q, commit_e0})
+  );
+
+  active_clock_open_in_shift : assert property (
+    @(negedge clk_div2) (test_mode && $past(test_mode)) |-> active_clock
+  );
+
+  always_ff @(posedge active_clock) begin
+    active_mask <= div2_rst_q ? shadow_mask : '0;
   end
 
   // AIS decision, the committing word already under the new mask
@@ -131,7 +162,8 @@ module orewa_egress
     data_e1 <= ais ? '1 : data_e0;
   end
 
-  // Even slot held for its pair
+  // Even slot held for its pair, the data on a clock that rises only at
+  // even slots
   always_ff @(posedge clk_div2) begin
     if (!div2_rst_q) begin
       hold_valid <= '0;
@@ -140,9 +172,25 @@ module orewa_egress
       hold_valid <= valid_e1;
       hold_pair <= slot_e1[SLOT_BITS-1:1];
     end
-    if (!slot_e1[0]) begin
-      hold_data <= data_e1;
-    end
+  end
+
+  orewa_clock_gate u_hold_gate (
+    .clk_in(clk_div2),
+    .enable(!slot_e1[0]),
+    .test_enable(test_mode),
+    .clk_out(hold_clock)
+  );
+
+  hold_clock_rises_on_even_slot : assert property (
+    @(posedge hold_clock) disable iff (test_mode) (slot_e1[0] == 1'b0) || $isunknown(slot_e1[0])
+  );
+
+  hold_clock_open_in_shift : assert property (
+    @(negedge clk_div2) (test_mode && $past(test_mode)) |-> hold_clock
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= data_e1;
   end
 
   // Output registers on div4
