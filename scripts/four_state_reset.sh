@@ -2,7 +2,8 @@
 # Four-state reset simulation of orewa_xc, on its RTL or on given netlists:
 # no control output unknown after reset, and the 14 clock gates known, at
 # their rates and in step once the divider is aligned, through a second
-# alignment too, and the bank and macro gates known after the settle point
+# alignment too, and the bank and macro gates and every other gate cell
+# known after the settle point
 # Usage: four_state_reset.sh [NETLIST...]; CHECK_SIM_ARGS adds plusargs
 set -uo pipefail
 
@@ -43,14 +44,23 @@ else
   echo "-D OREWA_NETLIST" >> "$out/files.f"
 fi
 echo tests/four_state/reset_tb.sv >> "$out/files.f"
+echo tests/four_state/gate_known.sv >> "$out/files.f"
 
 # Run
 $CHECK_SIM -f "$out/files.f" --top reset_tb --seed "${CHECK_SEED:-1}" ${CHECK_SIM_ARGS:-} > "$out/sim.log" 2>&1
 status=$?
 grep -E '^(FAIL|     |four-state reset:)' "$out/sim.log"
+# Every gate cell reports once, with samples taken and none unknown
+gate_cells=$(grep -c '^GATE CELL ' "$out/sim.log")
+gate_cells_bad=$(grep '^GATE CELL ' "$out/sim.log" | grep -v -c -E ': 0 unknown in [1-9][0-9]* samples')
+echo "four-state reset: $gate_cells gate cells, $gate_cells_bad unknown or unsampled after the settle point"
+if [ "$gate_cells" -eq 0 ] || [ "$gate_cells_bad" -ne 0 ]; then
+  grep '^GATE CELL ' "$out/sim.log" | grep -v -E ': 0 unknown in [1-9][0-9]* samples' | head -5
+  fail "$design: ${gate_cells} gate cells, ${gate_cells_bad} unknown or unsampled after the settle point, see $out/sim.log"
+fi
 if [ $status -ne 0 ] || ! grep -q '^PASS four-state reset' "$out/sim.log"; then
   grep -E -i -m5 '(error|fatal)' "$out/sim.log"
   summary=$(grep -E '^four-state reset:' "$out/sim.log" | sed 's/^four-state reset: //' | paste -sd ';' -)
   fail "$design: ${summary:-no summary}, see $out/sim.log"
 fi
-echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step, 18 bank and macro gates known ($design)"
+echo "PASS  four-state reset: no control output unknown after reset, 14 clock gates known, at their rates and in step, 18 bank and macro gates named and all $gate_cells gate cells known ($design)"
