@@ -151,6 +151,7 @@ checks-cases:
 	$(call check_must_fail,four_state_reset,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases scripts/four_state_reset.sh tests/cases/four_state_bad_xc.sv tests/cases/four_state_case_port.sv)
 	$(call check_must_fail,four_state_gate_step,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gate_step scripts/four_state_reset.sh tests/cases/four_state_gate_step_xc.sv tests/cases/four_state_case_port.sv)
 	$(call check_must_fail,four_state_bank_gate,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/bank_gate scripts/four_state_reset.sh tests/cases/four_state_bank_gate_xc.sv tests/cases/four_state_case_port.sv)
+	$(call check_must_fail,four_state_gate_cell,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gate_cell scripts/four_state_reset.sh tests/cases/four_state_known_xc.sv tests/cases/four_state_stale_gate_port.sv)
 	$(call check_must_fail,four_state_gates,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gates CHECK_SIM_ARGS=+skip_align scripts/four_state_reset.sh)
 	$(call check_must_fail,scan_flush,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases CHECK_MACRO_MODELS= scripts/scan_flush.sh partition tests/cases/scan_bad_chains.tsv tests/cases/scan_bad_port.v)
 
@@ -158,6 +159,7 @@ checks-cases:
 checks-gate-cases:
 	$(call check_must_fail,gate_tsi_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/tsi_gate_open.patch +test=workload +seed=1)
 	$(call check_must_fail,gate_map_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/map_gate_open.patch +test=workload +seed=1)
+	$(call check_must_fail,gate_context_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/context_gate_open.patch +test=workload +seed=1)
 	$(call check_must_fail,gate_ring_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/ring_read_gate_open.patch +test=workload +seed=1)
 
 CI_TARGETS += checks-cases checks-gate-cases
