@@ -535,10 +535,13 @@ alone before the gates were built; trial clock trees of the partition
      - moderate
      - Each enable is made of registers that the reset clears.
      - The four-state reset check on G5's netlists. It checks the divider
-       gates by name and the design's control outputs, not yet each new
-       gate by name.
+       gates by name and the design's control outputs, and from release
+       1.2's partition bank gates on every clock-gating cell of the design
+       as well, whatever its name.
      - passed on G5's netlists, with all 26 gates of G5 named and known
-       from the settle point; fails on ``four_state_bank_gate_xc.sv``
+       from the settle point; fails on ``four_state_bank_gate_xc.sv``; the
+       cell-wide part passed on the RTL of T1 (220 gate cells) and fails on
+       ``four_state_stale_gate_port.sv``
    * - R46
      - A scan link from an ungated flop into a gated bank can miss hold in
        ``shift``, and a test enable of ``test_mode`` leaves the enables'
@@ -571,6 +574,38 @@ alone before the gates were built; trial clock trees of the partition
      - No gated bank lies on the fail or override path.
      - The bench's ``protect`` run.
      - passed in the project's simulator on 7edc132
+   * - R50
+     - The bench's scan-shift window expects ``s_axi_arready`` to rise and
+       never stay high for two ``clk_sys`` cycles, which in a netlist
+       depends on where stitching puts ``arready_q`` and ``settle[2]``; in
+       G5 ``settle[2]`` headed a chain and the top's gate-level ``align``
+       runs failed.
+     - serious
+     - ``settle[2]`` follows ``arready_q`` directly on its chain, so the
+       ready output in ``shift`` is high only in the cycle after
+       ``arready_q``'s shifted content rises (see the plan's Scan section).
+     - The bench's ``align`` run on trial layout T1's netlists in the
+       project's simulator; sign-off's gatesim on G6.
+     - passed on T1 (``s_axi_arready`` rose 16 times in the 64 cycles)
+   * - R51
+     - Hold repair on missed ends at 5 ps leaves ends that flat timing
+       across the hierarchy reads 4 to 7 ps worse, where input budgets count
+       from a partition's clock pin; G5 missed flat hold by 4.7 ps at FF.
+     - moderate
+     - Missed ends are padded to 10 ps in the partition and 15 ps at the
+       top at detailed route and ECO.
+     - The project's flat timing check on G6.
+     - open until G6
+   * - R52
+     - The partition's ``div2`` bank gates make their banks' clock later
+       than the ungated ``div2`` sinks, which can push the partition's
+       latest ``div2`` sink over 420 ps at the far partition.
+     - serious
+     - Built only once the partitions had about 40 ps of ``div2`` room
+       (G5); judged on trial layout T1 before the whole run.
+     - The project's clock tree check on T1 (flow's extraction) and on G6.
+     - T1: the partition's latest ``div2`` register 144.6 ps from its pin
+       (G5 142.1); G6 open
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

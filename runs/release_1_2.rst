@@ -1,0 +1,84 @@
+Runs T1 and G6: release 1.2, second attempt
+===========================================
+
+The second attempt at release 1.2's targets adds the partitions' ``div2``
+bank gates that trials E1 to E5 had left out for lack of ``div2`` room (see
+``gating_g5.rst``), and fixes the two failures of run G5 that were not in
+the design: the top's scan-shift window in the gate-level ``align`` runs and
+flat hold at FF.
+
+Changes against G5
+------------------
+
+- Partition ``div2`` bank gates: the 40 alignment contexts, the alignment
+  unit's error and realign registers, three shadow mask words, the active
+  mask and the even-slot hold of the egress gearbox (47 gates a partition),
+  each with its assertions (rises only with its enable, open in ``shift``).
+- Scan stitching at the top puts ``u_axi_slave.settle[2]`` right behind
+  ``u_axi_slave.arready_q`` (plan, Scan).
+- Hold repair on extracted wires pads missed ends to 10 ps in the partition
+  and 15 ps at the top, at detailed route and ECO (5 ps in G5).
+- The four-state reset check covers every clock-gating cell of the design,
+  not only the gates that it names.
+
+T1: trial layout
+----------------
+
+Both levels to GDS on 8 threads from the working tree that became 5121c4a,
+in a build folder of its own, without sign-off.
+
+.. list-table:: T1 against G5 and E7 (flow's figures, T1's clock tree on the flow's extraction)
+   :header-rows: 1
+
+   * - figure
+     - G5
+     - E7
+     - T1
+   * - partition placed cells
+     - 12,479
+     - 12,679
+     - 11,329
+   * - partition hold cells
+     - 1,169
+     - 1,374
+     - 1,214
+   * - top placed cells
+     - 56,159
+     - 55,555
+     - 56,381
+   * - top hold cells
+     - 2,758
+     - 2,154
+     - 3,468
+   * - placed cells in all
+     - 106,075
+     - 106,271
+     - 101,697
+   * - partition's latest ``div2`` register from its pin, SS
+     - 142.1 (sign-off's extraction)
+     -
+     - 144.6
+   * - setup WNS partition / top (ps)
+     - +169.9 / -
+     - +142.0 / -
+     - +156.9 / +185.5
+   * - hold WNS partition / top (ps)
+     - +6.7 / +2.1 (sign-off)
+     - +8.0 / -
+     - +10.1 / +15.0
+
+The partition's ``div2`` tree took the 47 gates with its latest register
+2.5 ps later than in G5, so the 40 ps of room that G5 showed are nearly all
+left. The gates remove about 1,150 cells a partition (their load
+multiplexers, and hold cells on the context banks' inputs). The top's hold
+cells rose by about 1,300 against E7, the price of padding its missed ends
+to 15 ps instead of 5.
+
+The locked bench's ``align`` run on T1's two final netlists (the flow's
+``final.v``, kit cell models, project's simulator) passed, with
+``s_axi_arready`` rising 16 times in the 64-cycle shift window. The
+partition's mutants (sign-off's ``mutants`` group alone on the RTL of T1)
+passed with 26 of 30 caught in the whole draw and 18 of 20 in the control
+draw; the survivors are listed in the README. The project's gate bench on
+the workload passed with every assertion live, and failed with the bad case
+``context_gate_open.patch`` (643,164 assertion failures).
