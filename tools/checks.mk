@@ -114,6 +114,7 @@ checks-scan:
 # Clock gates on the RTL: the workload with every gate's assertions live
 checks-gates:
 	$(CHECK_SIM_ENV) scripts/gate_bench.sh +test=workload +seed=1
+	$(CHECK_SIM_ENV) scripts/gate_bench.sh +test=align +seed=1
 
 # Each check once on its bad case in tests/cases, which must fail
 CHECK_CASE_ENV = CHECK_TOP=case_top CHECK_NETLISTS=tests/cases/timing_case.v \
@@ -160,6 +161,7 @@ checks-gate-cases:
 	$(call check_must_fail,gate_tsi_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/tsi_gate_open.patch +test=workload +seed=1)
 	$(call check_must_fail,gate_map_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/map_gate_open.patch +test=workload +seed=1)
 	$(call check_must_fail,gate_context_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/context_gate_open.patch +test=workload +seed=1)
+	$(call check_must_fail,gate_context_shift_closed,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/context_gate_shift_closed.patch +test=align +seed=1)
 	$(call check_must_fail,gate_ring_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/ring_read_gate_open.patch +test=workload +seed=1)
 
 CI_TARGETS += checks-cases checks-gate-cases
