@@ -459,9 +459,15 @@ module orewa_align
       @(negedge clk_div2) (test_mode && $past(test_mode)) |-> context_clock[c]
     );
 
+    // A register of its own on each gated clock, so that the contexts do
+    // not form one memory with forty write clocks
+    logic [PHASE_BITS-1:0] base_q;
+
     always_ff @(posedge context_clock[c]) begin
-      context_base[c] <= load_pipe[1] ? align_base : next_base;
+      base_q <= load_pipe[1] ? align_base : next_base;
     end
+
+    assign context_base[c] = base_q;
   end
 
   always_ff @(posedge clk_div2) begin
