@@ -25,6 +25,16 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
 # Crossings from rx_clk
+# The scan_out entry comes first, since the chain that ends at scan_out[7]
+# may end on any rx_clk flop, the qualified and synchronized sources too,
+# and an entry takes every crossing that it matches.
+[[crossing]]
+scheme = "other"
+from = ["u_rx_write.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain of rx_clk flops ends at its scan_out pin, which is read only in shift, where every flop runs on clk_sys"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_write.write_count_gray", "u_rx_write.restart_level", "u_rx_write.fail_level", "u_rx_write.slot0_toggle"]
@@ -34,13 +44,6 @@ reason = "Gray write count, restart level, fail level and slot-0 toggle, each th
 scheme = "qualified"
 from = ["u_rx_write.slot0_count", "u_rx_write.seq_error_count"]
 reason = "held from the slot-0 capture until the next one, and loaded on the read side only after the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from = ["u_rx_write.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain of rx_clk flops ends at its scan_out pin, which is read only in shift, where every flop runs on clk_sys"
 
 [[crossing]]
 scheme = "reset"
