@@ -444,6 +444,18 @@ beside each run that decided something.
      - 93,138 die
      - 11,329 a partition, 56,381 top
      - ``release_1_2.rst``
+   * - G6
+     - both
+     - 5121c4a
+     - ``make signoff`` from a clean checkout, stopped: ``orewa_port`` SIGNOFF FAIL (rtl, crossings; 26 passed), the top's sign-off stopped; partition power 19.97 mW
+     - +156.9 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     - 11,329 a partition, 56,381 top
+     - ``release_1_2.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
 clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn

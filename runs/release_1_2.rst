@@ -82,3 +82,31 @@ passed with 26 of 30 caught in the whole draw and 18 of 20 in the control
 draw; the survivors are listed in the README. The project's gate bench on
 the workload passed with every assertion live, and failed with the bad case
 ``context_gate_open.patch`` (643,164 assertion failures).
+
+G6: whole run, stopped
+----------------------
+
+``make signoff`` from a clean checkout of 5121c4a on 8 threads, started
+04:01. Its layout equals T1's (same placed cells and timing at every stage
+on the same thread count). Sign-off at ``orewa_port`` gave SIGNOFF FAIL
+with 26 checks passed and two failed:
+
+- ``rtl``: reading the RTL left one ``$mem_v2`` cell unmapped. Written from
+  forty processes, one on each context's gated clock, ``context_base`` was
+  read as one memory with forty write clocks. Each context now holds its
+  base in a register of its own generate block (ed1109a); the ``rtl`` group
+  alone then passes against G6's netlist.
+- ``crossings``: chain 7 (``rx_clk``) ended on
+  ``u_rx_write.seq_error_count``, as in G5, and the configuration's
+  qualified entry, which came first, took that flop's path to
+  ``scan_out[7]`` and failed it, leaving nothing to the entry written for
+  chains that end at ``scan_out``. The rx gates that run G5's record blamed
+  for this were not its cause: the chain order was. That entry now comes
+  first (e8539be); the ``crossings`` group alone then passes on G6's build.
+
+Figures of G6's partition sign-off: 19.97 mW at TT on the workload (G5
+20.73), 11,329 placed cells, mutants 26 of 30 (whole draw) and 18 of 20
+(control), bench, coverage, gate-level simulation, timing, power, IR and
+DRC passed. With the partition failed the top could not pass its levels
+check, so the top's sign-off was stopped 25 minutes in and run G7 started
+from e8539be.
