@@ -129,6 +129,9 @@ one from the hold repair.
   inputs (``make hold-buffers``) against 1,586 in G4, for 24 multiplexers
   saved. The rx gates were taken out again (commit 6e4299a), and the
   crossing check passes on the rebuilt partition (E7).
+  Run G6 failed the same way without any rx gate (``release_1_2.rst``):
+  the cause was the order of the crossing entries, not the gates, which
+  this paragraph blamed.
 - The top's gate-level runs of the bench's ``align`` test failed on the
   final netlist alone (the synthesis netlist passes): in the scan shift
   window ``s_axi_arready`` never rose. The bench holds ``test_mode`` and
