@@ -110,3 +110,49 @@ Figures of G6's partition sign-off: 19.97 mW at TT on the workload (G5
 DRC passed. With the partition failed the top could not pass its levels
 check, so the top's sign-off was stopped 25 minutes in and run G7 started
 from e8539be.
+
+A3: trial of the TSI flag banks (third attempt at the power target)
+-------------------------------------------------------------------
+
+After the partitions' banks, the largest group of registers that load
+rarely sits at the top: the TSIs' flag rows (lane valids and source failed,
+and at the egress the written bits), 4,480 registers that the design clocked
+on every ``div2`` edge although each row is written once every 160. Trial
+A3 (branch ``trial-a3-tsi-flag-banks``, commit 58b9650) puts each page's
+rows in banks of eight behind a clock gate, 240 gates in all, which pass 3
+to 5% of ``div2`` edges on the workload (the project's gate bench). The
+bench's ``workload``, ``switch`` and ``protect`` runs passed with every
+assertion live. Only the top was laid out (4 threads, T1's partition
+views), and sign-off's ``power`` group was run alone on the trial's top and,
+for comparison, on T1's.
+
+.. list-table:: A3 against T1, the top alone
+   :header-rows: 1
+
+   * - figure
+     - T1
+     - A3
+   * - top's power at TT on the workload, sign-off's power group alone, the partitions only at their Liberty and fixed macro figures (estimate)
+     - 145.00 mW
+     - 141.73 mW
+   * - top's own placed cells
+     - 56,381
+     - 53,274
+   * - top's hold cells
+     - 3,468
+     - 4,053
+   * - top's ``clk_sys`` registers, latest from the pin (flow's extraction, SS)
+     - 327.0 ps
+     - 354.7 ps (limit 350)
+   * - ``div2`` latest register across the hierarchy (same)
+     - 390.1 ps
+     - 399.5 ps
+
+The banks save 3.3 mW and about 3,100 cells at the top. But the tree stage
+aims the top's ``clk_sys`` registers and the partitions' clock pins from the
+mean ``div2`` arrival, and the 240 gated branches moved that mean 26.6 ps
+later, so the top's ``clk_sys`` registers missed their 350 ps limit by
+4.7 ps. The trees need to aim from the ungated ``div2`` sinks, or the gates
+to take the place of a tree level, before A3 can be built; it was not
+carried into a whole run. Added to the best whole run, it would still leave
+the power about 6 mW above 216 mW.
