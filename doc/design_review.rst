@@ -585,8 +585,9 @@ alone before the gates were built; trial clock trees of the partition
        ready output in ``shift`` is high only in the cycle after
        ``arready_q``'s shifted content rises (see the plan's Scan section).
      - The bench's ``align`` run on trial layout T1's netlists in the
-       project's simulator; sign-off's gatesim on G6.
-     - passed on T1 (``s_axi_arready`` rose 16 times in the 64 cycles)
+       project's simulator; sign-off's gatesim on G7.
+     - passed on T1 (``s_axi_arready`` rose 16 times in the 64 cycles) and
+       in G7 (gatesim 24 of 24)
    * - R51
      - Hold repair on missed ends at 5 ps leaves ends that flat timing
        across the hierarchy reads 4 to 7 ps worse, where input budgets count
@@ -594,8 +595,10 @@ alone before the gates were built; trial clock trees of the partition
      - moderate
      - Missed ends are padded to 10 ps in the partition and 15 ps at the
        top at detailed route and ECO.
-     - The project's flat timing check on G6.
-     - open until G6
+     - The project's flat timing check on G7.
+     - passed in G7, but by 1.3 ps on ``s_axi_wdata[22]`` at FF, where
+       sign-off at the top reads +8.7 ps: the gap between the partition's
+       timing view and the flat tree stays, and is listed as a weakness
    * - R52
      - The partition's ``div2`` bank gates make their banks' clock later
        than the ungated ``div2`` sinks, which can push the partition's
@@ -603,9 +606,10 @@ alone before the gates were built; trial clock trees of the partition
      - serious
      - Built only once the partitions had about 40 ps of ``div2`` room
        (G5); judged on trial layout T1 before the whole run.
-     - The project's clock tree check on T1 (flow's extraction) and on G6.
+     - The project's clock tree check on T1 (flow's extraction) and on G7.
      - T1: the partition's latest ``div2`` register 144.6 ps from its pin
-       (G5 142.1); G6 open
+       (G5 142.1); G7: 408.2 ps from the top's pin against 420, with 28.0 ps
+       of ``div2`` skew inside the partition; passed
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

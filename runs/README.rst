@@ -456,9 +456,33 @@ beside each run that decided something.
      - 93,138 die
      - 11,329 a partition, 56,381 top
      - ``release_1_2.rst``
+   * - A3
+     - ``orewa_xc``
+     - 58b9650 (branch)
+     - final stage of the top on 4 threads with T1's partition views, TSI flag banks behind 240 gates; sign-off's power group alone: 141.73 mW against T1's 145.00 (same method); top's ``clk_sys`` registers 354.7 ps against 350
+     - +152.7 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - clean
+     - 93,138 die
+     - 53,274 top
+     - ``release_1_2.rst``
+   * - G7
+     - both
+     - e8539be
+     - ``make signoff`` from a clean checkout with the locked bench beside it: SIGNOFF PASS at both levels, every project check passed; power 224.92 mW; release 1.2
+     - +166.2 (port)
+     - 0
+     - +8.7 (top)
+     - 0
+     - passed
+     - 93,138 die
+     - 11,372 a partition, 55,768 top
+     - ``release_1_2.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, and the sign-off, clock-tree and clock-pair excerpts of G4, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, and the sign-off and project-check excerpt of G7, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.

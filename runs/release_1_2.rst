@@ -156,3 +156,37 @@ later, so the top's ``clk_sys`` registers missed their 350 ps limit by
 to take the place of a tree level, before A3 can be built; it was not
 carried into a whole run. Added to the best whole run, it would still leave
 the power about 6 mW above 216 mW.
+
+G7: whole run, release 1.2
+--------------------------
+
+``make signoff`` from a clean checkout of e8539be with the locked copy of
+the bench beside it, 8 threads, started 04:56, exit 0 after 7,616 s.
+Excerpt: ``excerpts/signoff_G7.txt``; power and cell tables:
+``power_g7.rst``.
+
+- ``orewa_port``: SIGNOFF PASS, 28 checks passed (lock, rtl and crossings
+  among them). ``orewa_xc``: SIGNOFF PASS, 29 passed, gatesim 24 of 24 (the
+  scan-shift window of the ``align`` runs included) and levels.
+- Project checks: all passed; clock trees at each level and across the
+  hierarchy, six clock pairs (24 results), flat timing (worst hold +1.3 ps
+  at FF, ``s_axi_wdata[22]`` to ``u_axi_slave.reg_wdata[22]``), SLVT share
+  (1.3% and 0.7%), utilization (54.5% and 61.5%), four-state reset (220
+  gate cells known in the RTL and the netlists), scan flush (8 and 56
+  chains), gate bench (``workload`` and ``align``).
+- Power at TT on the workload 224.92 mW (partition 19.98 mW), placed cells
+  11,372 a partition and 55,768 at the top, 101,256 in all; hold cells
+  1,320 and 2,661.
+- Clock trees: the partitions' latest ``div2`` register 408.2 ps from the
+  top's pin (G5 379.6), with 28.0 ps of ``div2`` skew inside the partition
+  (G5 5.8): the gated banks arrive later than the ungated ``div2`` sinks,
+  as trials E1 to E5 had shown, and the room that G5 found is mostly used.
+  The top's ``clk_sys`` registers 317.6 to 333.2 ps (350), ``clk_sys`` skew
+  across the hierarchy 69.5 ps (100).
+- TSI leads over their registers at FF (flow's figures at the tree stage):
+  52.3 to 74.5 ps, the west pair 52.3 and 60.5 ps (G4 40.6 and 53.5, G5
+  36.0 and 36.4).
+- Flat hold on the top's AXI4-Lite write data is thin: the flow pads it to
+  15 ps, sign-off at the top reads +8.7 ps and flat timing +1.3 ps. Their
+  input budgets count from a partition clock pin, whose latency the
+  partition's timing view gives a few ps off the flat tree.
