@@ -190,3 +190,10 @@ Excerpt: ``excerpts/signoff_G7.txt``; power and cell tables:
   15 ps, sign-off at the top reads +8.7 ps and flat timing +1.3 ps. Their
   input budgets count from a partition clock pin, whose latency the
   partition's timing view gives a few ps off the flat tree.
+
+``signoff run --release`` on G7's build, each level with its own output
+folder: ``orewa_port`` SIGNOFF PASS, 29 checks passed in 1,143 s;
+``orewa_xc`` SIGNOFF PASS, 30 passed in 4,355 s; the record check passed
+at both (16 of 16 figures within 2% of ``signoff.csv``). Excerpts:
+``excerpts/orewa_port_release_G7.txt`` and
+``excerpts/orewa_xc_release_G7.txt``.
