@@ -25,7 +25,7 @@ module orewa_align
   input  logic                                 fail_level,
   input  logic                                 slot0_toggle,
   input  logic [COUNT_BITS-1:0]                slot0_count,
-  input  logic [7:0]                           seq_error_count,
+  input  logic [15:0]                          seq_error_count,
 
   output logic [1:0]                           ring_ren,
   output logic [1:0][RING_ADDR_BITS-1:0]       ring_raddr,
@@ -78,9 +78,9 @@ module orewa_align
   logic [COUNT_BITS-1:0]         slot0_count_q;
   logic [COUNT_BITS-1:0]         slot0_offset;
   logic [PHASE_BITS-1:0]         align_base;
-  logic [7:0]                    seq_error_held;
-  logic [7:0]                    seq_error_seen;
-  logic [7:0]                    seq_error_delta;
+  logic [15:0]                   seq_error_held;
+  logic [15:0]                   seq_error_seen;
+  logic [15:0]                   seq_error_delta;
   logic [16:0]                   seq_error_sum;
 
   // Contexts
@@ -248,7 +248,7 @@ module orewa_align
     align_base <= write_count_ext - {slot0_offset[COUNT_BITS-1], slot0_offset};
   end
 
-  // Status counters. The write side's error count wraps at 256, and every
+  // Status counters. The write side's error count wraps at 65,536, and every
   // alignment adds the errors since the one before. The count crosses like
   // the slot-0 count: held under the synchronized toggle alone, then summed
   // one cycle later.

@@ -70,7 +70,7 @@ module orewa_port
   logic                      fail_level;
   logic                      slot0_toggle;
   logic [COUNT_BITS-1:0]     slot0_count;
-  logic [7:0]                seq_error_count;
+  logic [15:0]               seq_error_count;
 
   logic                      aligned;
   logic [15:0]               dropped_count;

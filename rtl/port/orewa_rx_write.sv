@@ -25,7 +25,7 @@ module orewa_rx_write
   output logic                      fail_level,
   output logic                      slot0_toggle,
   output logic [COUNT_BITS-1:0]     slot0_count,
-  output logic [7:0]                seq_error_count
+  output logic [15:0]               seq_error_count
 );
 
   // The fail level stays high for this many words after the last failed one
@@ -55,7 +55,7 @@ module orewa_rx_write
   logic [7:0]                fail_hold;
   logic [3:0]                capture_wait;
   logic                      toggle_request;
-  logic [7:0]                seq_errors;
+  logic [15:0]               seq_errors;
 
   logic                      slot_is_zero;
   logic                      acquire;
@@ -156,7 +156,9 @@ module orewa_rx_write
     end
   end
 
-  // Sequence errors, a wrapping count that the read side accumulates
+  // Sequence errors, a wrapping count that the read side accumulates. It is
+  // as wide as SEQ_ERRORS, because any number of errors can come before the
+  // read side aligns again.
   always_ff @(posedge clk) begin
     if (!hold_rst_q) begin
       seq_errors <= '0;
