@@ -24,6 +24,15 @@ sdc = ["constraints/orewa_port_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Second bench
+# It reaches counts, skips and reset corners that the top-level bench leaves
+# alone, for the mutant and coverage checks.
+[[extra_bench]]
+top = "orewa_more_tb"
+files = ["rtl/common/orewa_clock_gate.sv", "rtl/xc/*.sv", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
+plusargs = ["+test=errors", "+test=burst", "+test=lapping", "+test=slots", "+test=resethold", "+test=contexts", "+test=scanpause"]
+timescale = "1ns/1fs"
+
 # Crossings from rx_clk
 # The scan_out entry comes first, since the chain that ends at scan_out[7]
 # may end on any rx_clk flop, the qualified and synchronized sources too,

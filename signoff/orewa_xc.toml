@@ -44,6 +44,15 @@ lef = "$views/orewa_port.lef"
 gds = "build/orewa_port/final.gds"
 lib = { slow = "$views/orewa_port_SS.lib", typical = "$views/orewa_port_TT.lib", fast = "$views/orewa_port_FF.lib" }
 
+# Second bench
+# It reaches counts, skips and reset corners that the top-level bench leaves
+# alone, for the mutant and coverage checks.
+[[extra_bench]]
+top = "orewa_more_tb"
+files = ["tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
+plusargs = ["+test=errors", "+test=burst", "+test=lapping", "+test=slots", "+test=resethold", "+test=contexts", "+test=scanpause"]
+timescale = "1ns/1fs"
+
 # Crossings
 [[crossing]]
 scheme = "other"
