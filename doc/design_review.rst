@@ -18,7 +18,9 @@ first layout, which sign-off has not judged as a whole. R36 to R49 came
 from a review of the bank and macro gates of release 1.2, worked from the
 requirements and the plan's clocking, reset, commit, power and scan sections
 alone before the gates were built; trial clock trees of the partition
-(runs E1 to E4) and run G5 answer them.
+(runs E1 to E4) and run G5 answer them. R53 to R55 were found
+by the second bench (``tests/bench``), which was written from the plan and
+the interface to catch mutants that the top-level bench lets through.
 
 .. list-table::
    :header-rows: 1
@@ -463,11 +465,14 @@ alone before the gates were built; trial clock trees of the partition
        ``div4`` three edges instead of four, so a ``div4`` register with a
        synchronous reset may miss it.
      - moderate
-     - The minimum counts edges of the slowest clock after the later of
-       the assertion and the aligned edge.
-     - None yet: the locked bench's reset runs do not overlap a reset with
-       a hold.
-     - open
+     - None needed so far: the reset synchronizers assert at once, and the
+       registers behind them reset on the second edge of their clock, so
+       the three ``div4`` edges of the case suffice.
+     - The second bench's ``resethold`` run (``tests/bench``): a 16-cycle
+       ``sys_rst_n`` placed just after a ``div4`` edge, across a three-cycle
+       hold, then the state, a commit and traffic.
+     - not shown to fail: passed in the simulator on a7a939e's RTL, and in
+       sign-off's bench and mutant checks of run G8
    * - R39
      - In a cycle that a divider hold adds, a ``clk_sys`` gate whose enable
        comes from the ``div2`` phase may pass an edge that reads the ring
@@ -610,6 +615,35 @@ alone before the gates were built; trial clock trees of the partition
      - T1: the partition's latest ``div2`` register 144.6 ps from its pin
        (G5 142.1); G7: 408.2 ps from the top's pin against 420, with 28.0 ps
        of ``div2`` skew inside the partition; passed
+   * - R53
+     - 300 sequence errors that all come before one alignment of the read
+       side (framing lost on the word after each frame marker) read 44 in
+       ``SEQ_ERRORS``: the write side counted in 8 bits, and the read side
+       added the difference modulo 256.
+     - serious
+     - The write side's count, its held copy and the read side's copies
+       are 16 bits wide, as wide as ``SEQ_ERRORS`` (commit a7a939e).
+     - The second bench's ``burst`` run, which fails on the 8-bit count.
+     - passed in the simulator on a7a939e, and in run G8
+   * - R54
+     - The interface said that each loss of alignment adds one to
+       ``REALIGNS``, but losses that come again before the read side has
+       aligned lead to one alignment, which the count takes once (300
+       losses in ``burst`` added 1).
+     - minor
+     - The interface now says what the plan says: ``REALIGNS`` counts the
+       read side's alignments.
+     - The second bench's ``errors`` and ``burst`` runs.
+     - passed in run G8
+   * - R55
+     - The interface said that ``tx_pair`` counts without a gap from the
+       release of ``sys_rst_n``, but it stays 0 with ``tx_valid`` low until
+       the slot delay line has filled, and the first ``mframe_pulse`` can
+       move it back to 0 once.
+     - minor
+     - The interface now gives both.
+     - The second bench's ``slots`` and ``resethold`` runs.
+     - passed in run G8
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

@@ -358,9 +358,11 @@ to registers 3 to 15 is acknowledged and has no effect. Bits [31:16] of
 ``MASK_SHADOW[2]`` are ignored and read 0.
 
 ``REALIGNS`` counts every alignment of the read side, the first one after
-``sys_rst_n`` included, and each ``rx_rst_n_<p>`` or loss of alignment adds
-one. ``SEQ_ERRORS`` is updated only at an alignment, with the errors that the
-write side counted since the one before. The held error count changes only when framing is
+``sys_rst_n`` included. Each ``rx_rst_n_<p>`` or loss of alignment leads to
+an alignment, and losses that come again before the read side has aligned
+lead to one alignment together. ``SEQ_ERRORS`` is updated only at an
+alignment, with all errors that the write side counted since the one before,
+up to 65,535 of them. The held error count changes only when framing is
 acquired, so an alignment never takes an error made after the slot 0 word
 that it aligned on. A slot 0 word without
 ``rx_frame`` is not an error. A slot out of sequence, or ``rx_frame`` with a
@@ -475,8 +477,12 @@ The slot-cycle boundary B is the ``div2`` edge from which the partitions
 present slot 0 on ``ing_*``. It cannot be seen at the ports, but every
 boundary B shows on ``tx_*``, because pair 0 of the egress sweep that
 belongs to B leaves at B + 10. After the release of ``sys_rst_n``,
-``tx_pair`` carries the same k on all four ports, counts 0 to 39 without a
-gap and changes at every ``div4`` rising edge. The counts below are in
+``tx_valid`` and ``tx_pair`` stay 0 for about ten ``div4`` cycles, until the
+slot delay line has filled. From then on ``tx_pair`` carries the same k on
+all four ports, counts 0 to 39 without a gap and changes at every ``div4``
+rising edge. The chip slot counter runs from the release and the first
+``mframe_pulse`` sets it to 0, so that pulse can move ``tx_pair`` back to 0
+once. The counts below are in
 ``div2`` cycles.
 
 .. list-table::
