@@ -603,7 +603,8 @@ the interface to catch mutants that the top-level bench lets through.
      - The project's flat timing check on G7.
      - passed in G7, but by 1.3 ps on ``s_axi_wdata[22]`` at FF, where
        sign-off at the top reads +8.7 ps: the gap between the partition's
-       timing view and the flat tree stays, and is listed as a weakness
+       timing view and the flat tree stays, and is listed as a weakness;
+       in G8 the worst flat hold at FF is +6.9 ps, inside a partition
    * - R52
      - The partition's ``div2`` bank gates make their banks' clock later
        than the ungated ``div2`` sinks, which can push the partition's

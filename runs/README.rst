@@ -480,9 +480,33 @@ beside each run that decided something.
      - 93,138 die
      - 11,372 a partition, 55,768 top
      - ``release_1_2.rst``
+   * - M1
+     - ``orewa_port``
+     - 69a730b's bench on G7's build
+     - sign-off's bench and mutant checks alone, with the second bench (before its ``burst`` run): mutants 29 of 30 and 19 of 20 (G7 26 and 18)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``second_bench.rst``
+   * - G8
+     - both
+     - 69a730b
+     - ``make signoff`` from a clean checkout with the locked bench beside it: SIGNOFF PASS at both levels, every project check passed; 16-bit sequence-error count, second bench; power 224.89 mW
+     - +163.1 (port)
+     - 0
+     - +9.7 (port)
+     - 0
+     - passed
+     - 93,138 die
+     - 11,395 a partition, 56,773 top
+     - ``second_bench.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, and the sign-off and project-check excerpt of G7, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, and the sign-off and project-check excerpts of G7 and G8, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
