@@ -163,3 +163,9 @@ survivor. The partition's ``div2`` tree came out about 20 ps earlier than
 in G7, and the top holds 1,155 more hold cells than G7, a rise whose cause
 was not traced. All placed cells together are 102,353, within the 104,000
 of release 1.2.
+
+``signoff run --release`` on G8's build, each level with its own output
+folder: ``orewa_port`` SIGNOFF PASS, 29 checks passed in 1,428 s, and
+``orewa_xc`` SIGNOFF PASS, 30 checks passed in 4,147 s, the record among
+them at both levels (16 of 16 figures within 2% of ``runs/signoff.csv``).
+The README declares G8's commit, 69a730b, release 1.2.1.
