@@ -68,3 +68,13 @@ SDC read alone matched its source to 0.000 ps at SS and within 8.4 ps at
 FF), and ``signoff run --release`` gave SIGNOFF PASS at ``orewa_port`` (28
 checks passed) and at ``orewa_xc`` (29), the record check comparing the
 figures with ``signoff.csv``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1f06171. Both levels were signed off in W3 from one
+``make signoff`` on a clean checkout, and ``signoff run --release`` passed
+on that build. Two clock rows stayed open with the flop-and-mux divider:
+the ``div2`` insertion and the ``clk_sys`` skew across the hierarchy (the
+table above). Release 1.1 closed both with the gated division
+(``release_1_1_g4.rst``). Release 1.0 stays buildable from its commit.

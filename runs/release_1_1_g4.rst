@@ -141,3 +141,31 @@ invocation resynthesized the top first; the synthesis stamp holds the
 thread count, and the two invocations ran on 4 and 8 threads, which is the
 likely cause but was not traced. The netlist came out byte for byte equal
 to G4's, so no later stage was redone.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ffd74ca. It makes ``div2`` and ``div4`` with clock
+gates (the plan's Gated division, review rows R30 to R35). G4 signed off
+both levels from one ``make signoff`` on a clean checkout in about 155
+minutes on 8 threads, every project check passed, the clock tree check
+included, and ``signoff run --release`` passed on that build. The commits
+up to dcd473b add the records of G4, an assertion in the clocking unit on
+the gated edges, the clock gates to the four-state check, and bad cases for
+both, and change no layout. Later commits change the design (release 1.2).
+
+Closed since release 1.0, from the project's clock tree check on sign-off's
+SS parasitics: the ``div2`` insertion (at most 398.0 ps against 420) and
+the ``clk_sys`` skew across the hierarchy (67.4 ps against 100).
+
+Open at this release, in ``signoff/pending`` with its figure and cause: the
+planned size, about 109,000 placed cells against 99,000. Sign-off does not
+read this row, which is the plan's.
+
+``make handoff`` builds, for each level, the GDS merged with the kit's cells,
+the abstract LEF, Liberty at SS, TT and FF, the final netlist, sign-off's
+SPEF at SS, TT and FF, and the SDC of ``func`` and ``shift`` resolved on the
+final layout (``doc/integration.rst``). The SRAM macros stand in the GDS as
+empty cells, because the kit has no layout of them. None of these views is
+committed. The 8.36 ps at FF in the hand-off check above is the
+partition's ``shift`` mode.

@@ -79,9 +79,10 @@ The locked bench's ``align`` run on T1's two final netlists (the flow's
 ``s_axi_arready`` rising 16 times in the 64-cycle shift window. The
 partition's mutants (sign-off's ``mutants`` group alone on the RTL of T1)
 passed with 26 of 30 caught in the whole draw and 18 of 20 in the control
-draw; the survivors are listed in the README. The project's gate bench on
-the workload passed with every assertion live, and failed with the bad case
-``context_gate_open.patch`` (643,164 assertion failures).
+draw; the survivors are listed under Release 1.2 below. The project's
+gate bench on the workload passed with every assertion live, and failed
+with the bad case ``context_gate_open.patch`` (643,164 assertion
+failures).
 
 G6: whole run, stopped
 ----------------------
@@ -197,3 +198,71 @@ folder: ``orewa_port`` SIGNOFF PASS, 29 checks passed in 1,143 s;
 at both (16 of 16 figures within 2% of ``signoff.csv``). Excerpts:
 ``excerpts/orewa_port_release_G7.txt`` and
 ``excerpts/orewa_xc_release_G7.txt``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit e8539be, whose ``make signoff`` in G7 gave SIGNOFF
+PASS at both levels and every project check. It makes release 1.1's design
+cheaper to run and smaller with no function, margin or check given away.
+Clock gates sit at the SRAM macros' clocks (the eight TSIs and two map banks
+at the top, each ring's read clock in the partitions) and on the
+partitions' rarely loaded ``div2`` register banks (the plan's Bank and macro
+gates). Hold repair pads only the ends under its margin, and the scan chain
+at the top's AXI4-Lite slave is reordered. Later commits add records and
+documents and the optional duty log of the power tables' generator, and
+change no layout, up to a7a939e, which starts release 1.2.1
+(``second_bench.rst``).
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - G4 (1.1)
+     - G7 (1.2)
+     - target of 1.2
+   * - power at TT on the workload, both levels (sign-off, estimate)
+     - 240.5 mW
+     - 224.92 mW (-6.5%)
+     - at most 216 mW: **missed**, pending
+   * - placed cells, four partitions and the top
+     - 109,024
+     - 101,256 (-7.1%)
+     - at most 104,000: met
+   * - placed cells, ``orewa_port`` each / ``orewa_xc`` own
+     - 12,666 / 58,360
+     - 11,372 / 55,768
+     -
+   * - hold cells, ``orewa_port`` each / ``orewa_xc`` own
+     - 1,295 / 4,920
+     - 1,320 / 2,661
+     -
+   * - sign-off
+     - PASS at both levels
+     - PASS at both levels
+     - PASS at both levels: met
+
+Power and cells by group, for G4 and G7, are in the plan's Sizing section,
+from the tables that ``scripts/power_breakdown.py`` writes into
+``power_g4.rst`` and ``power_g7.rst``. The power target is missed after
+three attempts (G5 at 227.87 mW, G7 at 224.92 mW and trial A3, all above)
+and stays in ``signoff/pending``. Of the total, 124 mW is the fixed figure
+that the limits add to the 18 macros, and about 59 mW the SRAMs' Liberty
+energy of the accesses that the function makes. The 8.9 mW still missing
+would have to come out of the 42 mW that all standard cells of G7 draw, a
+fifth of them.
+
+Weaknesses found at this release and left:
+
+- Flat hold at FF is thin on the top's AXI4-Lite write data inputs (+1.3 ps
+  in flat timing where sign-off at the top reads +8.7 ps), as described
+  under G7.
+- Sign-off's mutants leave four of 30 in the whole draw and two of 20 in
+  the control draw of the partition alive. Two are test-enable faults of
+  the context gates, which the gate bench's ``align`` run catches by
+  assertion. ``seq_errors[10]`` stuck at 0 needs over 1,023 sequence errors
+  in one window. The others are a two-word skip in the dropped count and
+  the control draw's ``hold_valid`` and ``pair_valid`` faults.
+- The partitions' latest ``div2`` register is 408.2 ps from the top's pin
+  against 420 (G5 379.6).

@@ -169,3 +169,33 @@ folder: ``orewa_port`` SIGNOFF PASS, 29 checks passed in 1,428 s, and
 ``orewa_xc`` SIGNOFF PASS, 30 checks passed in 4,147 s, the record among
 them at both levels (16 of 16 figures within 2% of ``runs/signoff.csv``).
 The README declares G8's commit, 69a730b, release 1.2.1.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 69a730b, built and signed off in G8 (8,390 s on 8
+threads). It is release 1.2 with the sequence-error count 16 bits wide from
+the write side (R53), the second bench in sign-off's mutant and coverage
+checks, and the interface corrected on ``REALIGNS`` and ``tx_pair`` after a
+reset (R54, R55). Later commits add its records and documents and change no
+layout.
+
+- Sign-off: ``orewa_port`` passed 28 checks and ``orewa_xc`` 29, the lock
+  group included at both levels.
+- Project checks on G8, all passed: the clock tree check at each level and
+  across the hierarchy (latest ``div2`` register 387.9 ps from the top's
+  pin, G7 408.2), the six clock pairs (24 results met), flat timing in both
+  modes at SS and FF (worst hold +6.9 ps at FF, G7 +1.3), SLVT share,
+  utilization, four-state reset (220 gate cells known), scan flush of all
+  chains, and the gate bench.
+- Release run: the excerpts are ``excerpts/orewa_port_release_G8.txt`` and
+  ``excerpts/orewa_xc_release_G8.txt``.
+- Mutants: the second bench takes the partition's draw from 26 of 30 and
+  18 of 20 to 29 of 30 and 19 of 20, and the top's stays at 27 of 30 and
+  18 of 20. At a release only the locked bench counts, and it alone
+  reaches 26 of 30 at the partition and 27 of 30 at the top.
+- Against G7: power 224.89 mW (224.92) and placed cells 102,353 (101,256).
+  Each partition holds 32 more registers for the wider count and 181 fewer
+  hold cells, and the top 1,155 more hold cells, a rise whose cause was not
+  traced. Both targets of release 1.2 stand as they did, cells met and
+  power missed and pending.
