@@ -504,6 +504,18 @@ beside each run that decided something.
      - 93,138 die
      - 11,395 a partition, 56,773 top
      - ``second_bench.rst``
+   * - H1
+     - both
+     - G7's and G8's builds (e8539be, 69a730b)
+     - trace on G7's and G8's databases: hold cells by endpoint on the final layouts, and the top's global-route stage repeated on both tree databases with each release's partition views
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,661 / 3,816 top hold cells (G7 / G8), 2,170 / 2,967 on the ``rx_*`` pins
+     - ``hold_rise_g8.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
 clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, and the sign-off and project-check excerpts of G7 and G8, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
