@@ -20,7 +20,11 @@ requirements and the plan's clocking, reset, commit, power and scan sections
 alone before the gates were built; trial clock trees of the partition
 (runs E1 to E4) and run G5 answer them. R53 to R55 were found
 by the second bench (``tests/bench``), which was written from the plan and
-the interface to catch mutants that the top-level bench lets through.
+the interface to catch mutants that the top-level bench lets through. R56
+to R69 come from a review of the protection commands of release 1.3,
+worked from the requirements and the plan's protection, commit, reset and
+AXI4-Lite sections with the change written in, before its RTL patch was
+written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +649,132 @@ the interface to catch mutants that the top-level bench lets through.
      - The interface now gives both.
      - The second bench's ``slots`` and ``resethold`` runs.
      - passed in run G8
+   * - R56
+     - A forced switch and a signal fail are ranked by port number: with port 0
+       failed and port 1 forced on one entry, port 0 takes the slot, and with
+       the ports swapped the forced one does. G.808.1 ranks a forced switch
+       above the signal fail of another working port.
+     - minor
+     - None in the design: the specification asks for FORCE and signal fail
+       alike, the lowest port first. The interface now says so and names the
+       difference from G.808.1, with what software does to get that order.
+     - ``cmd_compete`` (two forced ports, and a forced and a failed port, on
+       one entry)
+     - open
+   * - R57
+     - ``PROTECT_ACTIVE`` bits [2:0] were called the ports switched to port 3,
+       but a port counts there when it is failed or forced, even if no entry
+       enables it or a lower port takes every slot it shares.
+     - minor
+     - The interface defines the bits as the candidates for protection and says
+       how a slot picks among them; ``PROTECT_STATUS`` shows port 3's failure.
+     - ``cmd_force``, ``cmd_port3`` and ``cmd_registers``
+     - open
+   * - R58
+     - ``PROTECT_CMD`` puts port w in bit 4 + w, ``PROTECT_ACTIVE`` in bit w
+       with the lockout in bit 4, so a driver that copies one into the other
+       forces the wrong ports.
+     - minor
+     - None: the layout is the specification's. The interface gives both
+       layouts in the register map.
+     - ``cmd_registers`` (walking one through both registers)
+     - open
+   * - R59
+     - An ``OVERRIDE`` write under a forced switch of a healthy port, taken
+       between the ingress and egress reads of its slot, switches egress one
+       slot cycle ahead of ingress; the software rule covered only failed
+       ports.
+     - minor
+     - The rule now covers forced ports: software changes an entry only while
+       neither port 3 nor a port whose bit changes has failed or is forced, or
+       while a lockout is in force. Carrying the ingress read to the egress
+       decision would change release 1.2.1's behaviour with the command at 0.
+     - None: a rule for software, as for signal fail
+     - open
+   * - R60
+     - The h + 3 rule (and the commit's h + 4) would give the wrong boundary
+       for a transfer that handshakes while the slave is busy.
+     - minor
+     - The interface now states that the slave raises no ready while a transfer
+       is in progress, so h is always the handshake of a transfer that is
+       served at once.
+     - ``cmd_race`` (the boundary rule, h + 2 misses and h + 3 takes)
+     - open
+   * - R61
+     - The timing text said that the wait from the response to the boundary is
+       0 cycles and that the boundary before the response takes the command
+       too, and that the switch follows within 80 cycles.
+     - minor
+     - The interface now gives the sampling boundary between one cycle before
+       ``bvalid`` and 78 after it, and the ``tx_*`` times of both directions.
+     - ``cmd_race``
+     - open
+   * - R62
+     - A command and a commit at one boundary were said to carry the new map
+       with the new protection from that boundary, but ``tx_*`` shows the old
+       map with the new bridge, then the new map with the old ingress
+       selection, before both are new.
+     - minor
+     - The interface gives the three windows and has software commit port 3's
+       mask first.
+     - None: the outcome follows from the commit and protection timing
+     - open
+   * - R63
+     - The reset values of the sampled copies and of ``PROTECT_ACTIVE`` were
+       not stated, nor what a read shows right after ``sys_rst_n``.
+     - minor
+     - ``sys_rst_n`` clears the command, its copies and the failed-port set,
+       and both registers read 0 from the release until a written command is
+       sampled.
+     - ``cmd_resets`` and ``cmd_registers``
+     - open
+   * - R64
+     - Unused bits of both registers and the lack of byte strobes were not
+       stated.
+     - minor
+     - The interface states them.
+     - ``cmd_registers``
+     - open
+   * - R65
+     - What a write caught by a reset does was not stated for the commands.
+     - minor
+     - A write accepted before ``sys_rst_n`` asserts never takes effect after
+       the release; ``s_axi_aresetn`` and ``rx_rst_n_<p>`` leave the command
+       alone.
+     - ``cmd_resets`` (each reset alone in mid-traffic, and a write in the
+       first cycle after each)
+     - open
+   * - R66
+     - The windows after a switch by a command, and after a command ends a
+       protection, were not stated.
+     - minor
+     - The interface gives them, the same as for a signal fail.
+     - ``cmd_force`` and ``cmd_lockout``
+     - open
+   * - R67
+     - The race row read "the lowest port that counts as failed under both",
+       which can be read as failed and forced.
+     - minor
+     - Reworded: failed or forced, unless a lockout or port 3's failure holds
+       protection back.
+     - ``cmd_race``
+     - open
+   * - R68
+     - Protection reverts at the first boundary after the fail hold, with no
+       wait-to-restore, which G.808.1 users expect.
+     - minor
+     - None in the design, which keeps release 1.2.1's revertive protection.
+       The interface says how software builds a wait-to-restore from ``FORCE``.
+     - None: a rule for software
+     - open
+   * - R69
+     - The claim that the locked bench runs unchanged had to be checked,
+       because 0x0028 and 0x002C stop answering SLVERR.
+     - minor
+     - The locked bench probes 0x0008, 0x000C, 0x0018, 0x0024, 0x00FC, 0x0540,
+       0x1280, 0x2000, 0x8000 and 0xFFFC, none of them the new offsets.
+     - The locked bench's 12 runs on the patched RTL
+     - open
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

@@ -298,6 +298,17 @@ include ``MAP_LO[t]`` and ``MAP_HI[t]`` for t of 80 or more and
      - RO
      - bits [3:0] failed-port set sampled at the last slot-cycle boundary,
        bits [11:8] live ``ing_port_fail`` of ports 0 to 3
+   * - 0x0028
+     - ``PROTECT_CMD``
+     - RW
+     - protection commands, reset to 0: bit 0 ``LOCKOUT`` (lockout of
+       protection), bits [6:4] ``FORCE`` (forced switch of working ports 0
+       to 2)
+   * - 0x002C
+     - ``PROTECT_ACTIVE``
+     - RO
+     - bits [2:0] working ports switched to port 3 at the last slot-cycle
+       boundary, bit 4 lockout in force at that boundary
    * - 0x0100 + 0x40p + 4i
      - ``PORT[p].REG[i]``
      - see below
@@ -428,6 +439,10 @@ content column.
   shows a commit before any traffic changes.
 - ``OVERRIDE[n]`` holds bits [2:0], and its other bits read 0. A write takes
   effect at the edge after it is taken.
+- ``PROTECT_CMD`` holds bits 0 and [6:4], and its other bits read 0. It is
+  sampled at each slot-cycle boundary together with the failed-port set, as
+  given in `Protection commands`_. ``PROTECT_ACTIVE`` changes only at a
+  boundary, at the same edge as ``PROTECT_STATUS`` bits [3:0].
 - ``DROPPED``, ``SEQ_ERRORS`` and ``REALIGNS`` stop at 0xFFFF.
 - A ``MAP_LO[t]`` read returns bits [31:0] of shadow row t as the bank holds
   it, not the staging register.
@@ -456,6 +471,7 @@ is first high:
      - cycle 1
      - cycle 6 to 9
    * - ``COMMIT``, ``COMMIT_COUNT``, ``PROTECT_STATUS``, ``OVERRIDE``,
+       ``PROTECT_CMD``, ``PROTECT_ACTIVE``,
        SLVERR in the switch's ranges
      - cycle 1
      - cycle 6
@@ -506,6 +522,9 @@ once. The counts below are in
      - from the egress sweep of B, pair 0 at B + 10
    * - ingress selector of that switch
      - from the ingress slot cycle that starts at B, on ``tx_*`` from B + 170
+   * - a ``PROTECT_CMD`` write whose last channel handshakes at edge h
+     - sampled at the first boundary B with B >= h + 3, then bridged and
+       selected like a switch at B
 
 For example, a ``COMMIT`` handshake 4 cycles before a boundary lands at it,
 and one 3 cycles before lands 80 cycles later. The protection switch is never
@@ -515,6 +534,76 @@ For the two slot cycles after the switch, port 3 carries what ``E_w``
 already held. Those are words of port w from before the failure, and AIS
 where a word was read during the failure and so carries its source-failed
 bit.
+
+Protection commands
+~~~~~~~~~~~~~~~~~~~
+
+``PROTECT_CMD`` carries the two commands that protection software gives
+besides signal fail. ``LOCKOUT`` (bit 0) stops all protection: while it is in
+force, no slot of port 3 protects any working port, whatever has failed.
+``FORCE`` bit w (bit 4 + w, w = 0 to 2) makes working port w count as failed
+for protection, whether its signal has failed or not. The precedence is
+``LOCKOUT`` first, then the failure of port 3 itself (nothing is protected,
+as without commands), then ``FORCE`` and signal fail alike. In each slot n
+the protected port is still the lowest-numbered working port that is
+enabled in ``OVERRIDE[n]`` and is failed or forced. Two forced ports, or a
+forced and a failed one, enabled in one entry therefore give that slot to
+the lower port, and the other one is not protected in that slot. Note that
+this ranks a forced switch with signal fail by port number, where G.808.1
+ranks a forced switch above the signal fail of another working port.
+Software that wants that order forces only the port it means to protect and
+keeps the other ports out of the entries it shares. The map, the service
+masks and the override table are not touched, and software may change the
+command at any time. Protection stays revertive, as in release 1.2.1: there
+is no wait-to-restore, and software that wants one sets ``FORCE`` for the
+failed port and clears it when its own timer has run.
+
+The command is sampled at each slot-cycle boundary B at the same edge as the
+failed-port set, and goes to the egress bridge with the egress copy of that
+set, so both directions switch from the same boundary, exactly as for a
+signal fail (ingress from the slot cycle that starts at B, egress from the
+sweep of B). The slave raises no ready while another transfer is in
+progress, so h below is always the handshake of a transfer that is served
+at once. A write whose last channel handshakes at edge h is sampled at the
+first boundary B with B >= h + 3, and its ``bvalid`` is first high at h + 4
+(cycle 6 in `AXI4-Lite timing`_). The boundary that takes the command
+therefore lies between one cycle before the response and 78 cycles after
+it, and no boundary after the response misses it. The egress bridge then
+changes on ``tx_*`` from B + 10 and the ingress selector from B + 170.
+
+``PROTECT_ACTIVE`` shows what the boundary decided. Bit w is set when
+working port w is a candidate for protection, that is failed or forced,
+while neither a lockout nor the failure of port 3 holds protection back.
+Slot n then protects the lowest candidate enabled in ``OVERRIDE[n]``, so a
+candidate that no entry enables, or that a lower candidate pre-empts in
+every entry, is protected in no slot. Bit 4 is set while a lockout is in
+force. ``PROTECT_STATUS`` keeps showing the failed-port set and the live
+signal fail without the commands, and shows whether port 3 has failed.
+
+``PROTECT_CMD`` holds bits 0 and [6:4]. Its other bits read 0, and writing
+them has no effect. ``PROTECT_ACTIVE`` bits 3 and [31:5] read 0. There are
+no byte strobes, so every write writes the whole command.
+
+With ``PROTECT_CMD`` at 0 the block behaves exactly as release 1.2.1. The
+windows after a command are those of a signal fail. When a command starts a
+protection of port w at B, port 3 carries ``E_w``'s slot words from B + 10.
+The destinations of port w's slot n still carry what ``I_w`` held, port w's
+own words, until B + 169, and port 3's words from B + 170. When a command
+ends it at B (``LOCKOUT`` set, or the last reason for port w cleared), port
+3 carries ``E_3`` again from B + 10, the destinations of port w's slot n
+carry port 3's words until B + 169 and then port w's own words, which arrive
+as AIS while port w's signal has failed, and port 3's own slot n, pre-empted
+until then, reaches its destinations again from B + 170.
+
+Only ``sys_rst_n`` clears ``PROTECT_CMD``, together with its sampled copies
+and the failed-port set. ``s_axi_aresetn`` and ``rx_rst_n_<p>`` leave it
+alone. From the release of ``sys_rst_n`` ``PROTECT_CMD`` and
+``PROTECT_ACTIVE`` read 0 until a written command is sampled, and a write
+waits like any other transfer until the logic behind the port is ready (see
+`Reset behaviour at the ports`_). A write accepted before ``sys_rst_n``
+asserts never takes effect after the release. A port whose read side has
+not yet aligned counts as failed, so after a reset a forced port is
+protected only once port 3 has aligned.
 
 Words that never leave as traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,6 +704,29 @@ held back until the condition ends.
    * - ``PROTECT_STATUS`` read at a boundary
      - Free. The read returns the failed-port set before or after the
        sample.
+   * - ``PROTECT_CMD`` write at the same boundary as a signal fail or its
+       end
+     - Both are sampled at that boundary when the write meets B >= h + 3.
+       The slot goes to the lowest enabled port that is failed or forced,
+       unless the sampled ``LOCKOUT`` or port 3's failure holds protection
+       back. A write that misses B is sampled at the next boundary, and the
+       signal fail alone decides at B.
+   * - ``PROTECT_CMD`` write against a commit or a service-mask change
+     - Independent. Each takes effect at its own boundary. Where they meet
+       at one boundary B, ``tx_*`` carries the old map and masks with the new
+       egress bridge from B + 10, the new map and masks with the ingress
+       selected under the old command from B + 90, and both new from
+       B + 170. A bridged slot is judged by port 3's mask of the moment, so
+       software commits port 3's mask first and writes the command once
+       ``COMMIT`` bit 0 has cleared.
+   * - ``OVERRIDE[n]`` write while a port is forced
+     - As against a protection switch (below): a forced port counts as
+       failed, so software changes an entry only while neither port 3 nor a
+       working port whose bit changes has failed or is forced, or while a
+       lockout is in force.
+   * - ``PROTECT_CMD`` or ``PROTECT_ACTIVE`` read at a boundary
+     - Free. ``PROTECT_CMD`` returns the last value written.
+       ``PROTECT_ACTIVE`` returns the decision before or after the sample.
    * - read of a counter while it counts, or of ``COMMIT`` or
        ``COMMIT_COUNT`` at the boundary of a commit
      - Free. The read returns the value before or after.
