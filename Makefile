@@ -243,7 +243,8 @@ $(eval $(call signoff_quick,xc,orewa_xc,mutants,mutants,$(SIGNOFF_MUTANT_CORES))
 signoff-quick: $(SIGNOFF_QUICK)
 
 # Whole sign-off: both levels from RTL to GDS, the sign-off command at each
-# level, one at a time, then the project's own checks
+# level, one at a time, then the project's own checks; then the ECO of
+# release 1.3 on the frozen top, its sign-off and the same checks on it
 .PHONY: signoff
 SIGNOFF_CORES ?= 12
 # Both levels and the checks run whatever the verdict of each, and the
@@ -253,6 +254,9 @@ signoff: port-gds port-views xc-gds
 	signoff run signoff/orewa_port.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/orewa_xc.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-synth eco-gds || status=1; \
+	signoff run signoff/orewa_xc_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # Clock segment delays from the kit's cells and wires at SS and FF, for the
@@ -289,6 +293,7 @@ CI_TARGETS := signoff-quick port-ci
 -include tools/congestion.mk
 -include tools/hold.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 CI_TARGETS += xc-congestion-case xc-floorplan-picture-case
 
 # CI: the partition's flow and checks, and the top's, side by side

@@ -4,7 +4,8 @@
 # their rates and in step once the divider is aligned, through a second
 # alignment too, and the bank and macro gates and every other gate cell
 # known after the settle point
-# Usage: four_state_reset.sh [NETLIST...]; CHECK_SIM_ARGS adds plusargs
+# Usage: four_state_reset.sh [NETLIST...]; CHECK_SIM_ARGS adds plusargs, and
+# CHECK_SOURCES names a folder with another copy of rtl/ (the ECO's)
 set -uo pipefail
 
 fail() {
@@ -29,9 +30,11 @@ mkdir -p "$out"
 . scripts/cell_models.sh
 copy_cell_models "$out/cells" > "$out/files.f" || fail "no cell models in $CHECK_CELL_MODELS"
 printf '%s\n' $CHECK_MACRO_MODELS >> "$out/files.f"
-partition_rtl=(rtl/orewa_pkg.sv rtl/common/*.sv rtl/port/*.sv)
+sources=${CHECK_SOURCES:-.}
+[ -d "$sources/rtl" ] || fail "no rtl/ in $sources"
+partition_rtl=("$sources"/rtl/orewa_pkg.sv "$sources"/rtl/common/*.sv "$sources"/rtl/port/*.sv)
 if [ $# -eq 0 ]; then
-  printf '%s\n' "${partition_rtl[@]}" rtl/xc/*.sv >> "$out/files.f"
+  printf '%s\n' "${partition_rtl[@]}" "$sources"/rtl/xc/*.sv >> "$out/files.f"
   design="RTL"
 else
   grep -q '^module orewa_xc\b' "$@" || fail "no module orewa_xc in $*"
