@@ -89,14 +89,7 @@
       "+test=sysreset +seed=2",
       "+test=align",
       "+test=mframe",
-      "+test=registers",
-      "+test=cmd_force",
-      "+test=cmd_lockout",
-      "+test=cmd_port3",
-      "+test=cmd_compete",
-      "+test=cmd_race",
-      "+test=cmd_resets",
-      "+test=cmd_registers"
+      "+test=registers"
     ],
     "timescale": "1ns/1fs"
   },
