@@ -660,7 +660,8 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
        difference from G.808.1, with what software does to get that order.
      - ``cmd_compete`` (two forced ports, and a forced and a failed port, on
        one entry)
-     - open
+     - passed in the simulator (release 1.3 bench, ``cmd_compete``); it fails
+       with the G.808.1 order in the model
    * - R57
      - ``PROTECT_ACTIVE`` bits [2:0] were called the ports switched to port 3,
        but a port counts there when it is failed or forced, even if no entry
@@ -669,7 +670,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - The interface defines the bits as the candidates for protection and says
        how a slot picks among them; ``PROTECT_STATUS`` shows port 3's failure.
      - ``cmd_force``, ``cmd_port3`` and ``cmd_registers``
-     - open
+     - passed in the simulator
    * - R58
      - ``PROTECT_CMD`` puts port w in bit 4 + w, ``PROTECT_ACTIVE`` in bit w
        with the lockout in bit 4, so a driver that copies one into the other
@@ -678,7 +679,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - None: the layout is the specification's. The interface gives both
        layouts in the register map.
      - ``cmd_registers`` (walking one through both registers)
-     - open
+     - passed in the simulator
    * - R59
      - An ``OVERRIDE`` write under a forced switch of a healthy port, taken
        between the ingress and egress reads of its slot, switches egress one
@@ -690,7 +691,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
        while a lockout is in force. Carrying the ingress read to the egress
        decision would change release 1.2.1's behaviour with the command at 0.
      - None: a rule for software, as for signal fail
-     - open
+     - closed in the interface; no test
    * - R60
      - The h + 3 rule (and the commit's h + 4) would give the wrong boundary
        for a transfer that handshakes while the slave is busy.
@@ -699,7 +700,8 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
        is in progress, so h is always the handshake of a transfer that is
        served at once.
      - ``cmd_race`` (the boundary rule, h + 2 misses and h + 3 takes)
-     - open
+     - passed in the simulator; h + 2 taking the boundary, or h + 4 needed,
+       fails it
    * - R61
      - The timing text said that the wait from the response to the boundary is
        0 cycles and that the boundary before the response takes the command
@@ -708,7 +710,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - The interface now gives the sampling boundary between one cycle before
        ``bvalid`` and 78 after it, and the ``tx_*`` times of both directions.
      - ``cmd_race``
-     - open
+     - passed in the simulator
    * - R62
      - A command and a commit at one boundary were said to carry the new map
        with the new protection from that boundary, but ``tx_*`` shows the old
@@ -717,8 +719,9 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - minor
      - The interface gives the three windows and has software commit port 3's
        mask first.
-     - None: the outcome follows from the commit and protection timing
-     - open
+     - ``cmd_race`` (a commit and a command that land at one boundary)
+     - passed in the simulator (``cmd_race``, a commit and a command at one
+       boundary)
    * - R63
      - The reset values of the sampled copies and of ``PROTECT_ACTIVE`` were
        not stated, nor what a read shows right after ``sys_rst_n``.
@@ -727,14 +730,14 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
        and both registers read 0 from the release until a written command is
        sampled.
      - ``cmd_resets`` and ``cmd_registers``
-     - open
+     - passed in the simulator
    * - R64
      - Unused bits of both registers and the lack of byte strobes were not
        stated.
      - minor
      - The interface states them.
      - ``cmd_registers``
-     - open
+     - passed in the simulator
    * - R65
      - What a write caught by a reset does was not stated for the commands.
      - minor
@@ -743,14 +746,14 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
        alone.
      - ``cmd_resets`` (each reset alone in mid-traffic, and a write in the
        first cycle after each)
-     - open
+     - passed in the simulator (``sys_rst_n`` in six cycles of a write)
    * - R66
      - The windows after a switch by a command, and after a command ends a
        protection, were not stated.
      - minor
      - The interface gives them, the same as for a signal fail.
      - ``cmd_force`` and ``cmd_lockout``
-     - open
+     - passed in the simulator
    * - R67
      - The race row read "the lowest port that counts as failed under both",
        which can be read as failed and forced.
@@ -758,7 +761,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - Reworded: failed or forced, unless a lockout or port 3's failure holds
        protection back.
      - ``cmd_race``
-     - open
+     - passed in the simulator
    * - R68
      - Protection reverts at the first boundary after the fail hold, with no
        wait-to-restore, which G.808.1 users expect.
@@ -766,7 +769,7 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - None in the design, which keeps release 1.2.1's revertive protection.
        The interface says how software builds a wait-to-restore from ``FORCE``.
      - None: a rule for software
-     - open
+     - closed in the interface; no test
    * - R69
      - The claim that the locked bench runs unchanged had to be checked,
        because 0x0028 and 0x002C stop answering SLVERR.
@@ -774,7 +777,8 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - The locked bench probes 0x0008, 0x000C, 0x0018, 0x0024, 0x00FC, 0x0540,
        0x1280, 0x2000, 0x8000 and 0xFFFC, none of them the new offsets.
      - The locked bench's 12 runs on the patched RTL
-     - open
+     - passed in the simulator: the 12 runs of the locked bench on the patched
+       RTL
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420
