@@ -517,8 +517,45 @@ beside each run that decided something.
      - 2,661 / 3,816 top hold cells (G7 / G8), 2,170 / 2,967 on the ``rx_*`` pins
      - ``hold_rise_g8.rst``
 
+   * - Q1
+     - ``orewa_xc`` (ECO)
+     - before 85d609a, on G8's top
+     - ECO of release 1.3, first layout; sign-off's logic, timing, placement and routing groups: frozen failed on M6 and M7 (22 nets)
+     - +164.6
+     - 0
+     - +11.5
+     - 0
+     - passed
+     - 93,138 die
+     - 83 added, 205 nets rerouted
+     - ``eco_release_1_3.rst``
+   * - Q2
+     - ``orewa_xc`` (ECO)
+     - 85d609a
+     - five ECO layouts that keep the new wires off M6 (try 3 stopped at 88,008 router violations), a hold cell on the ECO's own end
+     -
+     -
+     - +15.0 (layout tool)
+     - 0
+     - 0 router markers
+     - 93,138 die
+     - 84 added; 9 frozen nets differ on M6 and above
+     - ``eco_release_1_3.rst``
+   * - Q3
+     - ``orewa_xc`` (ECO)
+     - abfad04
+     - whole sign-off of ``orewa_xc_eco`` with --record on a copy of G8's build: SIGNOFF PASS, 30 checks; power 224.90 mW
+     - +164.7
+     - 0
+     - +11.5
+     - 0
+     - passed
+     - 93,138 die
+     - 56,857 top (84 added, 0 removed or moved, 213 nets rerouted)
+     - ``eco_release_1_3.rst``
+
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, and the sign-off and project-check excerpts of G7 and G8, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, the sign-off and project-check excerpts of G7 and G8, and the sign-off excerpt of Q3, are in ``excerpts/``. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
