@@ -142,6 +142,16 @@ extra bench (sign-off allows twelve runs in the bench itself).
      - 27 of 30, 18 of 20
      - 28 of 30, 18 of 20
 
+``make checks-eco`` then ran the project's own checks on Q3's layout, the
+patched RTL and bench and G8's partition, and every one passed
+(``excerpts/checks_Q3_eco.txt``): the clock trees at each level and across
+the hierarchy (``div2`` at the top 329.2 to 386.7 ps, 12,224 sinks), the
+six clock pairs (worst hold +6.9 ps, ``clk_sys`` to ``div2`` in a
+partition), flat timing (worst hold +6.9 ps at FF, as in G8), the SLVT
+share (0.7% of 56,857 cells), utilization, four-state reset on the patched
+RTL and on both netlists, the scan flush of all 56 chains with the new
+registers in two of them, and the clock-gate bench on the patched RTL.
+
 Q3 is not the closing run of release 1.3: it judged the ECO on a copy of
 G8's build, not on a ``make signoff`` from a clean checkout, which takes
 both levels and the ECO through in one run.
