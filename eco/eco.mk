@@ -101,19 +101,24 @@ $(ECO_HANDOFF)/parasitics.done: $(ECO_DIR)/10_final.odb $(foreach corner,$(HANDO
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call check_spef,orewa_xc_eco,$(corner)) $(@D)/orewa_xc_eco_$(corner).spef;)
 	@touch $@
 
+# Resolved constraints of each mode, as the frozen hand-off makes them; the
+# rule is evaluated so that the frozen step's stem reaches the recipe
+define eco_handoff_sdc
 $(ECO_HANDOFF)/orewa_xc_eco_%.sdc: constraints/orewa_xc_%.sdc $(XC_SDC_ALL) $(XC_VIEWS)/done $(ECO_HANDOFF)/parasitics.done \
     flow/common/handoff_sdc.tcl flow/common/handoff_session.tcl scripts/check_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@echo "orewa_xc_eco: hand-off sdc $*"
-	$(call handoff_sdc_step,orewa_xc_eco,SS,flow/common/handoff_sdc.tcl,write,HANDOFF_SDC=$< HANDOFF_OUT=$@)
-	$(call handoff_sdc_step,orewa_xc_eco,FF,flow/common/handoff_sdc.tcl,write,HANDOFF_SDC=$<)
-	$(call handoff_sdc_step,orewa_xc_eco,SS,scripts/check_handoff_sdc.tcl,check,HANDOFF_SDC=$@ HANDOFF_TOLERANCE=0)
-	$(call handoff_sdc_step,orewa_xc_eco,FF,scripts/check_handoff_sdc.tcl,check,HANDOFF_SDC=$@ HANDOFF_TOLERANCE=$(HANDOFF_FAST_TOLERANCE))
+	@echo "orewa_xc_eco: hand-off sdc $$*"
+	$(call handoff_sdc_step,orewa_xc_eco,SS,flow/common/handoff_sdc.tcl,write,HANDOFF_SDC=$$< HANDOFF_OUT=$$@)
+	$(call handoff_sdc_step,orewa_xc_eco,FF,flow/common/handoff_sdc.tcl,write,HANDOFF_SDC=$$<)
+	$(call handoff_sdc_step,orewa_xc_eco,SS,scripts/check_handoff_sdc.tcl,check,HANDOFF_SDC=$$@ HANDOFF_TOLERANCE=0)
+	$(call handoff_sdc_step,orewa_xc_eco,FF,scripts/check_handoff_sdc.tcl,check,HANDOFF_SDC=$$@ HANDOFF_TOLERANCE=$(HANDOFF_FAST_TOLERANCE))
 	@for corner in SS FF; do \
-	  log=$(HANDOFF_LOGS)/orewa_xc_eco_$*_check_$$corner.log; \
-	  if grep -E '$(UNMATCHED_SDC_PATTERN)' $$log; then echo "$@ names objects that the layout does not have"; exit 1; fi; \
-	  echo "$$corner: $$(grep -E '^PASS' $$log)"; \
+	  log=$(HANDOFF_LOGS)/orewa_xc_eco_$$*_check_$$$$corner.log; \
+	  if grep -E '$(UNMATCHED_SDC_PATTERN)' $$$$log; then echo "$$@ names objects that the layout does not have"; exit 1; fi; \
+	  echo "$$$$corner: $$$$(grep -E '^PASS' $$$$log)"; \
 	done
+endef
+$(eval $(eco_handoff_sdc))
 
 HANDOFF_ECO_FILES := $(foreach file,orewa_xc_eco.gds orewa_xc_eco.v parasitics.done $(foreach mode,$(HANDOFF_MODES),orewa_xc_eco_$(mode).sdc), \
   $(ECO_HANDOFF)/$(file))
