@@ -152,6 +152,16 @@ share (0.7% of 56,857 cells), utilization, four-state reset on the patched
 RTL and on both netlists, the scan flush of all 56 chains with the new
 registers in two of them, and the clock-gate bench on the patched RTL.
 
+``signoff run signoff/orewa_xc_eco.toml --release -j 12`` on the same build
+(commit 60ddda6) then gave **SIGNOFF PASS** with 31 checks in about 4,700
+s, the record check 16 of 16 against Q3's figures
+(``excerpts/orewa_xc_eco_release_Q3.txt``). At a release only the locked
+bench counts for mutants: 26 of 30 and 18 of 20 were caught, at the bars.
+Besides release 1.2.1's survivors it lets through ``lockout_q`` inverted
+in ``PROTECT_ACTIVE``, which only the command runs read, and a constant
+bit of the timebase's stage memory, which Q3's draw with both benches
+caught.
+
 Q3 is not the closing run of release 1.3: it judged the ECO on a copy of
 G8's build, not on a ``make signoff`` from a clean checkout, which takes
 both levels and the ECO through in one run.
