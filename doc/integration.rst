@@ -329,8 +329,9 @@ until 7 to 11 ``div2`` cycles (12.4 to 19.6 ns) after the release.
      - clears
    * - ``sys_rst_n``
      - 8 ``div2`` cycles (14.3 ns)
-     - everything on ``clk_sys``, ``div2`` and ``div4`` but the dividers,
-       and the write count and framing of every port
+     - the state on ``clk_sys``, ``div2`` and ``div4`` but the dividers,
+       the datapath registers and the map's staging register, and the
+       write count and framing of every port
    * - ``rx_rst_n_<p>``
      - 4 ``rx_clk`` cycles (4.9 ns)
      - the writes and framing of port p
@@ -339,8 +340,9 @@ until 7 to 11 ``div2`` cycles (12.4 to 19.6 ns) after the release.
      - the AXI4-Lite handshake and response state
 
 A core reset never moves the dividers, and an AXI4-Lite transfer that was
-accepted before it completes with SLVERR. ``rx_clk_<p>`` must run during a
-core reset too, because the write count of each port is cleared on it.
+accepted before it completes with SLVERR. ``rx_clk_<p>`` must run at all
+times, reset or not, because the write count and framing of each port are
+cleared on it, and a stopped clock is not seen as a failure.
 "Orewa-XC interface", Reset behaviour at the ports, gives the rest.
 
 Test

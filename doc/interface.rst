@@ -141,6 +141,11 @@ In ``func`` each ``scan_out`` bit follows the last flop of its chain once the
 chains are stitched. That flop has no reset, so the bit carries no meaning
 outside ``shift``.
 
+``rx_clk_<p>`` must run at all times, reset or not. The block sees every
+signal of port p on that clock, so a stopped clock is not seen as a
+failure. No protection switch follows, and the port's slots leave in
+service with no valid lane.
+
 The AXI4-Lite port runs on ``div2``, which the block divides from
 ``clk_sys``. The fabric samples and drives it on the chip's ``div2`` phase,
 which ``div_align_pulse`` sets. The egress ports run on ``div4`` in the same
@@ -224,8 +229,8 @@ edge, without the ``_<p>`` suffix (``rx_clk``, ``rx_rst_n``, ``rx_data``,
      - out
      - 1, 32
      - ``div2``
-     - one-cycle acknowledge 1 to 4 cycles after the request, read data
-       valid with it
+     - one-cycle acknowledge in one of cycles c + 1 to c + 4 for a request
+       in cycle c, read data valid with it
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -244,6 +249,8 @@ Partition timing contract
   on ``ing_*`` from edge k + ``ING_LATENCY`` (``orewa_pkg``) for one cycle.
 - ``egr_*`` carries one slot word per ``div2`` cycle in slot order. The
   partition pairs slot 2k with slot 2k+1 by the parity of ``egr_slot``.
+  ``tx_pair`` is ``egr_slot`` / 2 (rounded down), so ``egr_slot`` 80 to 127
+  leaves as AIS with ``tx_pair`` 40 to 63.
 - ``ctl_commit`` is high in the cycle in which ``egr_*`` holds slot 0 of the
   first slot cycle switched under the new map. The active service mask takes
   the shadow value from that word on.
@@ -251,9 +258,9 @@ Partition timing contract
   its own clocks, so no phase signal crosses from the top.
 - ``egr_written`` = 0 marks an unwritten slot. ``egr_valid`` and
   ``egr_fail`` are then 0 and ``egr_data`` is undefined.
-- ``cfg_valid`` sampled high gives ``cfg_ack`` 1 to 4 cycles later
-  (``orewa_port`` answers after exactly 2), and a write takes effect by the
-  edge that raises ``cfg_ack``. The top starts no new request before it has
+- ``cfg_valid`` high in cycle c gives ``cfg_ack`` in one of cycles c + 1 to
+  c + 4 (c + 2 for ``orewa_port``), and a write takes effect by the edge
+  that raises ``cfg_ack``. The top starts no new request before it has
   seen ``cfg_ack``.
 - While ``ctl_rst_n`` is asserted the partition drives ``ing_valid`` = 0,
   ``ing_fail`` = 1, ``ing_port_fail`` = 1, ``cfg_ack`` = 0, ``tx_valid`` = 0
@@ -364,21 +371,23 @@ Partition registers
      - RO
      - re-alignments of the read side, bits [15:0], saturating
 
-Counters clear only on ``sys_rst_n``. Registers 10 to 15 read 0, and a write
-to registers 3 to 15 is acknowledged and has no effect. Bits [31:16] of
+Counters clear only on ``sys_rst_n``. Registers 10 to 15 read 0. A write to
+registers 3 to 15 has no effect, because the top's register decode answers
+it OKAY itself and sends the partition no request. Bits [31:16] of
 ``MASK_SHADOW[2]`` are ignored and read 0.
 
 ``REALIGNS`` counts every alignment of the read side, the first one after
 ``sys_rst_n`` included. Each ``rx_rst_n_<p>`` or loss of alignment leads to
 an alignment, and losses that come again before the read side has aligned
-lead to one alignment together. ``SEQ_ERRORS`` is updated only at an
-alignment, with all errors that the write side counted since the one before,
-up to 65,535 of them. The held error count changes only when framing is
-acquired, so an alignment never takes an error made after the slot 0 word
-that it aligned on. A slot 0 word without
-``rx_frame`` is not an error. A slot out of sequence, or ``rx_frame`` with a
-slot other than 0, is a loss of alignment, and a single skipped slot number
-counts exactly one error and one alignment. ``DROPPED`` counts every word
+lead to one alignment together. A capture that is lost again within 16
+``rx_clk`` cycles may count together with the next alignment.
+``SEQ_ERRORS`` is updated only at an alignment, with all errors that the
+write side counted since the one before, up to 65,535 of them. The held
+error count changes only when framing is acquired, so an alignment never
+takes an error made after the slot 0 word that it aligned on. A slot 0 word
+without ``rx_frame`` is not an error. A slot out of sequence, or
+``rx_frame`` with a slot other than 0, is a loss of alignment, and a single
+skipped slot number counts exactly one error and one alignment. ``DROPPED`` counts every word
 that the writer lapped before it was read. The first word of each slot can be
 lapped before the slot's first visit after an alignment, so ``DROPPED`` can
 grow by at most 80 at each alignment, the first included, and never grows in
@@ -403,7 +412,9 @@ The "no connection" row is 0xFFFF_FFF0_0FFF_FFFF. A row is written by
 writing ``MAP_LO`` and then ``MAP_HI``: a ``MAP_LO`` write only loads a
 staging register, and a ``MAP_HI[t]`` write writes the staged low word and
 its own data into row t. There is one staging register for all rows, so the
-t of a ``MAP_LO`` write does not matter.
+t of a ``MAP_LO`` write does not matter. The staging register is not reset,
+so a ``MAP_HI`` write after ``sys_rst_n`` that no ``MAP_LO`` write precedes
+writes an undefined low word.
 
 Map row t switches middle slot t. Two rules decide what an egress slot
 carries:
@@ -437,8 +448,9 @@ content column.
   row.
 - ``COMMIT_COUNT`` counts when the map read bank switches, at B - 1, so it
   shows a commit before any traffic changes.
-- ``OVERRIDE[n]`` holds bits [2:0], and its other bits read 0. A write takes
-  effect at the edge after it is taken.
+- ``OVERRIDE[n]`` holds bits [2:0], and its other bits read 0. A write whose
+  last channel handshakes at edge h is used by every read of entry n in
+  cycle h + 2 or later (ingress B - 1 + n, egress B + 3 + n).
 - ``PROTECT_CMD`` holds bits 0 and [6:4], and its other bits read 0. It is
   sampled at each slot-cycle boundary together with the failed-port set, as
   given in `Protection commands`_. ``PROTECT_ACTIVE`` changes only at a
@@ -464,15 +476,16 @@ is first high:
    * - target
      - ready
      - ``rvalid`` or ``bvalid``
-   * - ``ID``, ``SCRATCH``, unmapped
+   * - ``ID``, ``SCRATCH``, ``PORT[p].REG[i]`` write with i = 3 to 15,
+       every unmapped address not listed below (0x0600 to 0x0FFF included)
      - cycle 1
      - cycle 4
-   * - ``PORT[p].REG[i]``
+   * - ``PORT[p].REG[i]`` read, ``MASK_SHADOW`` write
      - cycle 1
      - cycle 6 to 9
    * - ``COMMIT``, ``COMMIT_COUNT``, ``PROTECT_STATUS``, ``OVERRIDE``,
-       ``PROTECT_CMD``, ``PROTECT_ACTIVE``,
-       SLVERR in the switch's ranges
+       ``PROTECT_CMD``, ``PROTECT_ACTIVE``, unmapped addresses in 0x0010 to
+       0x00FF, 0x0400 to 0x05FF and 0x1000 to 0x1FFF
      - cycle 1
      - cycle 6
    * - ``MAP_LO``, ``MAP_HI`` write, when it need not wait
@@ -517,7 +530,8 @@ once. The counts below are in
    * - first egress slot cycle under the new map on ``tx_*``
      - B + 90 (pair 0), on all four ports
    * - ``rx_fail_<p>`` reaching the pin in cycle t0
-     - switch at the first boundary B with B >= t0 + 6
+     - switch at the first boundary B with B >= t0 + 6. A boundary at
+       t0 + 5 can already take it, by the phase of ``rx_clk``.
    * - egress bridge of that switch on port 3
      - from the egress sweep of B, pair 0 at B + 10
    * - ingress selector of that switch
@@ -529,7 +543,7 @@ once. The counts below are in
 For example, a ``COMMIT`` handshake 4 cycles before a boundary lands at it,
 and one 3 cycles before lands 80 cycles later. The protection switch is never
 later than the first boundary 8 or more cycles after ``rx_fail`` reaches the
-pin, and it may be as early as the first boundary 6 or more cycles after.
+pin, and it may be as early as the first boundary 5 or more cycles after.
 For the two slot cycles after the switch, port 3 carries what ``E_w``
 already held. Those are words of port w from before the failure, and AIS
 where a word was read during the failure and so carries its source-failed
@@ -612,17 +626,26 @@ These words of port p never leave any egress port as traffic, unprotected
 or protected:
 
 - every word sent with ``rx_fail_<p>`` = 1,
-- every word from the third ``rx_clk`` edge after ``rx_rst_n_<p>`` asserts
-  until the slot 0 word that frames the port again, which is the first one
-  with ``rx_frame_<p>`` arriving 4 or more ``rx_clk`` cycles after the
-  release,
+- every word sampled on the second ``rx_clk`` edge after ``rx_rst_n_<p>``
+  asserts or later, until the slot 0 word that frames the port again,
 - every word from an out-of-sequence slot number until the next slot 0 word
-  with ``rx_frame_<p>``.
+  with ``rx_frame_<p>``,
+- every word that the read side has not read when an out-of-sequence slot
+  number or ``rx_rst_n_<p>`` reaches it.
+
+A port reset is counted in ``rx_clk`` edges that sample the pins. No word
+sampled on the second edge after ``rx_rst_n_<p>`` asserts or later is
+written, and one sampled on the first may be. After the release the port
+frames on the first slot 0 word with ``rx_frame_<p>`` sampled on the fourth
+``rx_clk`` edge or later. One on the third edge may frame, and one on the
+first or second never does.
 
 Their egress slots show AIS or no valid lane instead. After such a run of
 words ends, the first word of each slot that leaves again as traffic was
 sent at most 128 + 81 word times after the end of the run (the fail hold and
-one multiframe). A later first word is a loss after recovery.
+one multiframe), in a slot that port 3 did not protect. A later first word
+is a loss after recovery. A protected slot returns to port p's own words at
+the revert (`Protection commands`_).
 
 Ordering and races
 ------------------
@@ -634,7 +657,8 @@ been taken. Transfers therefore take effect in the order in which the slave
 accepts them, and a transfer that has to wait keeps every later transfer
 waiting behind it. When a read and a write are both valid at one edge of an
 idle slave, the kind that was not served last goes first, and after
-``s_axi_aresetn`` that is the write. A read and a write of one register
+``s_axi_aresetn`` that is the write. A write counts for this choice once
+``awvalid`` or ``wvalid`` is high. A read and a write of one register
 presented together therefore return the old value if the read goes first
 and the new value otherwise. A read that follows the write of an RW register
 returns the written value.
@@ -755,9 +779,11 @@ release of ``sys_rst_n`` (12.4 to 19.6 ns), by the ``div4`` phase and how
 the synchronizers resolve. A ready can rise from the cycle after that, in
 answer to a valid already waiting. The port stops taking transfers in the
 ``div2`` cycle after the first ``div2`` edge that follows the assertion of
-``sys_rst_n``. A transfer whose internal acknowledge comes in that same
-cycle also completes with SLVERR, and such a write may or may not have taken
-effect before the reset cleared the registers.
+``sys_rst_n``. A transfer whose valid is sampled at that first ``div2`` edge
+keeps its turn and is served first when the port opens. A transfer whose
+internal acknowledge comes in that same cycle also completes with SLVERR,
+and such a write may or may not have taken effect before the reset cleared
+the registers.
 
 ``s_axi_aresetn`` alone clears the handshake and response state within two
 ``div2`` edges of its assertion and drops a response that is waiting to be
@@ -851,30 +877,33 @@ falls lasts 4 + h ``clk_sys`` cycles and no cycle is shortened:
      - that ``div4`` cycle, ns
    * - 0
      - 0
-     - 2
+     - 3
      - 1
      - 3.556
    * - 1
      - 1
-     - 3
+     - 4
      - 2
      - 4.444
    * - 2
      - 2
-     - 4
+     - 5
      - 3
      - 5.333
    * - 3
      - 3
-     - 5
+     - 6
      - 4
      - 6.222
 
 A pulse on the chip phase (count 0) changes nothing. From the aligned edge
 on, ``div4`` rises every fourth and ``div2`` every second ``clk_sys`` edge.
 A second rising edge of the pulse before the aligned edge of the first moves
-the aligned edge to four edges after the second, and the hold simply goes
-on. Before the first pulse the divided clocks may start in any phase and
-with short cycles, and in a four-state simulation they are unknown. One
+the aligned edge to four edges after the second, so the hold lasts longer
+than the table gives. While traffic runs, the pulse must not rise again
+before the aligned edge of the last one, because a longer hold makes the
+alignment ring lap words. Before the first pulse the divided clocks may
+start in any phase and with short cycles, and in a four-state simulation
+they are unknown. One
 ``div_align_pulse`` is required before the first release of ``sys_rst_n``,
 and ``sys_rst_n`` never moves the dividers.
