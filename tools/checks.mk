@@ -52,9 +52,9 @@ CHECK_SIM_ENV = CHECK_SIM='$(CHECK_SIM)' CHECK_CELL_MODELS=$(CHECK_CELL_MODELS) 
   CHECK_MACRO_MODELS='$(CHECK_MACRO_MODELS)' CHECK_OUT=$(CHECK_DIR)
 
 .PHONY: checks checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization
-.PHONY: checks-four-state checks-scan checks-gates checks-cases checks-gate-cases
+.PHONY: checks-four-state checks-scan checks-gates checks-keepout checks-cases checks-gate-cases checks-keepout-case
 
-checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan checks-gates
+checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan checks-gates checks-keepout
 
 # Clock tree: each level, then both levels linked
 CHECK_TREE_LINES := grep -E '^(clock|clk|div|rx|note|PASS|FAIL)'
@@ -116,6 +116,14 @@ checks-gates:
 	$(CHECK_SIM_ENV) scripts/gate_bench.sh +test=workload +seed=1
 	$(CHECK_SIM_ENV) scripts/gate_bench.sh +test=align +seed=1
 
+# Northeast keep-out of the top's final layout
+CHECK_KEEPOUT_LINES := grep -E '^(keep-out|routed nets|PASS|FAIL|KEEP-OUT)'
+
+checks-keepout:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; CHECK_DEF=$(CHECK_XC_DB) CHECK_LEFS='$(CHECK_XC_LEFS)' \
+	  $(CHECK_TIMER) -log $(CHECK_DIR)/keepout.log scripts/keepout_check.tcl | $(CHECK_KEEPOUT_LINES)
+
 # Each check once on its bad case in tests/cases, which must fail
 CHECK_CASE_ENV = CHECK_TOP=case_top CHECK_NETLISTS=tests/cases/timing_case.v \
   CHECK_LIBS_SLOW='$(CHECK_LIBS_SLOW)' CHECK_LIBS_FAST='$(CHECK_LIBS_FAST)' \
@@ -156,6 +164,18 @@ checks-cases:
 	$(call check_must_fail,four_state_gates,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases/gates CHECK_SIM_ARGS=+skip_align scripts/four_state_reset.sh)
 	$(call check_must_fail,scan_flush,$(CHECK_SIM_ENV) CHECK_OUT=$(CHECK_DIR)/cases CHECK_MACRO_MODELS= scripts/scan_flush.sh partition tests/cases/scan_bad_chains.tsv tests/cases/scan_bad_port.v)
 
+# The keep-out case holds one shape of each kind in the square, and shapes
+# on M6 and above that must pass
+checks-keepout-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@if CHECK_DEF=tests/cases/keepout_bad.def CHECK_LEFS='$(TECH_LEF) $(CHECK_CELL_LEFS)' \
+	    $(CHECK_TIMER) scripts/keepout_check.tcl > $(CHECK_DIR)/cases/keepout.log 2>&1; then \
+	  echo "keepout: the bad case passed"; exit 1; \
+	fi
+	@$(CHECK_KEEPOUT_LINES) $(CHECK_DIR)/cases/keepout.log
+	@test "$$(grep -c '^FAIL' $(CHECK_DIR)/cases/keepout.log)" -eq 7 \
+	  || { echo "keepout: the bad case must fail on all seven kinds of shape"; exit 1; }
+
 # The clock gate cases are whole bench runs, so they run beside the others
 checks-gate-cases:
 	$(call check_must_fail,gate_tsi_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/tsi_gate_open.patch +test=workload +seed=1)
@@ -164,4 +184,4 @@ checks-gate-cases:
 	$(call check_must_fail,gate_context_shift_closed,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/context_gate_shift_closed.patch +test=align +seed=1)
 	$(call check_must_fail,gate_ring_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/ring_read_gate_open.patch +test=workload +seed=1)
 
-CI_TARGETS += checks-cases checks-gate-cases
+CI_TARGETS += checks-cases checks-gate-cases checks-keepout-case
