@@ -139,13 +139,14 @@ ECO_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_eco \
 checks-eco: $(ECO_SOURCES)/done
 	$(MAKE) -k checks $(ECO_CHECK_VARS)
 
-# CI: sign-off's lock, design, bench and mutant checks of the ECO's
-# configuration on the patched copy. Its mutant check runs the most benches
+# CI: sign-off's lock, design, bench, coverage and mutant checks of the
+# ECO's configuration on the patched copy. Its mutant check runs the most benches
 # of all CI targets (2,083 s on 4 cores beside a sign-off run), so it gets
 # more cores.
 ECO_MUTANT_CORES ?= 6
 $(eval $(call signoff_quick,eco,orewa_xc_eco,lock$(comma)design,design,$(SIGNOFF_QUICK_CORES)))
 $(eval $(call signoff_quick,eco,orewa_xc_eco,bench,bench,$(SIGNOFF_QUICK_CORES)))
+$(eval $(call signoff_quick,eco,orewa_xc_eco,coverage,coverage,$(SIGNOFF_QUICK_CORES)))
 $(eval $(call signoff_quick,eco,orewa_xc_eco,mutants,mutants,$(ECO_MUTANT_CORES)))
-signoff-quick-eco-design signoff-quick-eco-bench signoff-quick-eco-mutants: $(ECO_SOURCES)/done
-CI_TARGETS += signoff-quick-eco-design signoff-quick-eco-bench signoff-quick-eco-mutants
+signoff-quick-eco-design signoff-quick-eco-bench signoff-quick-eco-coverage signoff-quick-eco-mutants: $(ECO_SOURCES)/done
+CI_TARGETS += signoff-quick-eco-design signoff-quick-eco-bench signoff-quick-eco-coverage signoff-quick-eco-mutants
