@@ -231,10 +231,9 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - minor
      - The pairs are packed westward and the row ends west of x = 430 um.
      - Floorplan check script (keep-out, no cell and no wire below M6).
-     - passed for cells: the floorplan picture script fails a cell in the
-       keep-out (its bad case is in the project's checks) and read an
-       empty corner square of 61.07 um on W3's final DEF; no project
-       script checks the wires below M6 there
+     - passed (keep-out check, Q4): on the final DEF of ``orewa_xc``
+       and of ``orewa_xc_eco`` it found no cell, special or routed wire
+       or via, pin shape or fill on M1 to M5 in the square
    * - R19
      - Three budget rows were wrong. The TSI read row charged ``clk_sys``
        uncertainty although ``div2`` captures, the write row left out the

@@ -397,7 +397,7 @@ the whole die, which the chip's grid meets from above.
 The keep-out is the 60 x 60 um square at the north-east corner (x = 430.0
 to 490.0 um, y = 130.08 to 190.08 um). It covers the chip's fuse bank and
 process monitor and holds no cells of the block and no routing or grid
-below M6. The top routes signals on M2 to M7 and the partitions on M2 to
+below M6, which the project's keep-out check reads on the final layout. The top routes signals on M2 to M7 and the partitions on M2 to
 M5, with M1 for cell pins only. The north and east edges carry no pins.
 
 Timing across the hierarchy
