@@ -90,6 +90,15 @@ of shape and lets its M6 wire, M6 pin and M6-to-M7 vias pass. The
 floorplan picture, drawn again from Q4's top, reads an empty corner square
 of 63.56 um.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ef3baee, with an empty ``HOME``, passed in
+1,413 s. That CI has the ECO's coverage group (1,180 s of it, on 2 cores)
+and the keep-out check's bad case (failed as it must, on all seven kinds).
+It ran at low priority beside the release runs of ``orewa_port`` and
+``orewa_xc`` on 14 cores, so it was not timed alone.
+
 Not run
 -------
 
