@@ -568,7 +568,7 @@ beside each run that decided something.
    * - Q4
      - all three
      - ef3baee
-     - ``make signoff`` from a clean checkout with the locked copy beside it, 8,887 s: SIGNOFF PASS at ``orewa_port``, ``orewa_xc`` and ``orewa_xc_eco``, every project check passed on both tops, the keep-out check among them
+     - ``make signoff`` from a clean checkout with the locked copy beside it, 8,887 s: SIGNOFF PASS at ``orewa_port``, ``orewa_xc`` and ``orewa_xc_eco``, every project check passed on both tops, the keep-out check among them; then ``signoff run --release`` passed at all three (release 1.3)
      - +163.1 (port)
      - 0
      - +9.7 (port)
@@ -579,7 +579,7 @@ beside each run that decided something.
      - ``closing_run_q4.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, the sign-off and project-check excerpts of G7 and G8, the sign-off excerpt of Q3, and the sign-off and project-check excerpts of Q4, are in ``excerpts/``. The floorplan picture ``orewa_xc_floorplan.png`` is drawn by ``make xc-floorplan-picture`` from Q4's top. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, the sign-off and project-check excerpts of G7 and G8, the sign-off excerpt of Q3, and the sign-off, project-check and release excerpts of Q4, are in ``excerpts/``. The floorplan picture ``orewa_xc_floorplan.png`` is drawn by ``make xc-floorplan-picture`` from Q4's top. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
 by ``make pictures`` from each level's final DEF, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.

@@ -90,6 +90,39 @@ of shape and lets its M6 wire, M6 pin and M6-to-M7 vias pass. The
 floorplan picture, drawn again from Q4's top, reads an empty corner square
 of 63.56 um.
 
+Release runs
+------------
+
+``signoff run --release -j 14`` then ran at each configuration on Q4's
+build, one at a time, each with its own output folder, and each gave
+**SIGNOFF PASS** with its record check 16 of 16 against the figures that
+Q4 recorded (``excerpts/*_release_Q4.txt``). At a release only the locked
+bench counts for mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - checks
+     - time
+     - mutants caught, all and control
+   * - ``orewa_port``
+     - 29
+     - 999 s
+     - 26 of 30, 18 of 20
+   * - ``orewa_xc``
+     - 30
+     - 2,933 s
+     - 27 of 30, 18 of 20
+   * - ``orewa_xc_eco``
+     - 31
+     - 2,942 s
+     - 26 of 30, 18 of 20
+
+The survivors are those of the releases of G8 and Q3. At ``orewa_xc_eco``
+they include ``lockout_q`` inverted in ``PROTECT_ACTIVE``, which only the
+command runs of the ECO's extra bench read.
+
 CI
 --
 

@@ -164,4 +164,5 @@ caught.
 
 Q3 is not the closing run of release 1.3: it judged the ECO on a copy of
 G8's build, not on a ``make signoff`` from a clean checkout, which takes
-both levels and the ECO through in one run.
+both levels and the ECO through in one run. That closing run is Q4
+(``closing_run_q4.rst``).
