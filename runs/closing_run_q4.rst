@@ -130,7 +130,8 @@ CI
 1,413 s. That CI has the ECO's coverage group (1,180 s of it, on 2 cores)
 and the keep-out check's bad case (failed as it must, on all seven kinds).
 It ran at low priority beside the release runs of ``orewa_port`` and
-``orewa_xc`` on 14 cores, so it was not timed alone.
+``orewa_xc`` on 14 cores. Alone on the machine, on a clean clone of
+da00180, it passed in 1,055 s.
 
 Not run
 -------
