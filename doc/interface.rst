@@ -901,8 +901,9 @@ on, ``div4`` rises every fourth and ``div2`` every second ``clk_sys`` edge.
 A second rising edge of the pulse before the aligned edge of the first moves
 the aligned edge to four edges after the second, so the hold lasts longer
 than the table gives. While traffic runs, the pulse must not rise again
-before the aligned edge of the last one, because a longer hold makes the
-alignment ring lap words. Before the first pulse the divided clocks may
+within two slot cycles (160 ``div2`` cycles) of the aligned edge of the last
+one, because the alignment ring has room for the hold of one pulse in a slot
+cycle. Before the first pulse the divided clocks may
 start in any phase and with short cycles, and in a four-state simulation
 they are unknown. One
 ``div_align_pulse`` is required before the first release of ``sys_rst_n``,

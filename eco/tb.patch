@@ -1,29 +1,3 @@
-diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -72,7 +72,8 @@
- 
- - a slot's words come in sequence, never twice and never stale;
- - no word sent with ``rx_fail``, or while the port was not framed, leaves as
--  traffic, and traffic comes back within 128 + 81 word times;
-+  traffic, and traffic comes back within 128 + 81 word times in a slot that
-+  port 3 did not protect;
- - AIS lanes over any 1 to 40 visits of a slot are the nominal count
-   rounded down or up;
- - AIS lanes match the nominal pacer exactly for some phase. Each port keeps
-@@ -80,9 +81,9 @@
-   slot since the core reset, and the set must never become empty. The fit
-   is made once a run, because it is slow until a few slot cycles are known;
- - ``DROPPED`` grows by at most one word a slot at an alignment;
--- with ``NUM_CONTEXTS`` = 40, the two slots of a pair carry the same
--  multiframe and the same number of lanes in one slot cycle, and
--  ``DROPPED`` grows by an even number.
-+- with ``NUM_CONTEXTS`` = 40, the two slots of a pair that both leave as
-+  traffic in one slot cycle carry the same multiframe and the same number
-+  of lanes, and ``DROPPED`` grows by an even number.
- 
- Paired contexts
- ---------------
 diff -ru a/tb/orewa_ref_model.sv b/tb/orewa_ref_model.sv
 --- a/tb/orewa_ref_model.sv
 +++ b/tb/orewa_ref_model.sv
@@ -246,17 +220,6 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
    endfunction
  
    // A word sent with rx_fail or while the port was not framed never leaves
-@@ -1249,8 +1272,8 @@
-     end
-   endfunction
- 
--  // At 40 contexts slots 2m and 2m + 1 of a port are read together, so in
--  // one slot cycle they carry the same multiframe and the same lane count
-+  // At 40 contexts slots 2m and 2m + 1 are read together, so when both leave
-+  // as traffic in one slot cycle they carry one multiframe and lane count
-   int pair_seq [4][80];
-   int pair_lanes [4][80];
-   longint pairs_compared = 0;
 @@ -1498,6 +1521,9 @@
      clear_events();
      bridge_set = '0;

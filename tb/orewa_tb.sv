@@ -1249,8 +1249,8 @@ module orewa_tb;
     end
   endfunction
 
-  // At 40 contexts slots 2m and 2m + 1 of a port are read together, so in
-  // one slot cycle they carry the same multiframe and the same lane count
+  // At 40 contexts slots 2m and 2m + 1 are read together, so when both leave
+  // as traffic in one slot cycle they carry one multiframe and lane count
   int pair_seq [4][80];
   int pair_lanes [4][80];
   longint pairs_compared = 0;
