@@ -66,6 +66,33 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Sources
+# rtl/ and tb/ are the frozen sources of release 1.2.1. The design is built
+# from a copy with the patches of the protection commands and their bench
+# runs (release 1.3) and of the context sweep (release 1.4) applied.
+SOURCES := $(BUILD)/sources
+SOURCE_PATCHES := eco/rtl.patch eco/align.patch eco/tb.patch
+FROZEN_FILES = $(shell find rtl tb -type f | sort)
+patched = $(addprefix $(SOURCES)/,$(1))
+
+$(BUILD)/stamps/sources: FORCE
+	@$(call content_stamp,$@,$(FROZEN_FILES) $(SOURCE_PATCHES),sources)
+
+$(SOURCES)/done: $(BUILD)/stamps/sources
+	rm -rf $(SOURCES)
+	mkdir -p $(SOURCES)
+	cp -r rtl tb $(SOURCES)/
+	for patch in $(SOURCE_PATCHES); do \
+	  patch -d $(SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: sources
+sources: $(SOURCES)/done
+
+# The project's checks simulate the patched copy
+export CHECK_SOURCES := $(SOURCES)
+
 help:
 	@echo "make port-synth port-floorplan port-pins port-power port-scan port-global-place"
 	@echo "     port-stitch port-repair port-place port-check port-check-case port-early port-equiv"
@@ -76,7 +103,8 @@ PORT_TOP := orewa_port
 PORT_DIR ?= $(BUILD)/$(PORT_TOP)
 PORT_STAMPS := $(PORT_DIR)/stamps
 PORT_MACROS := fakeregfile_128x64
-PORT_RTL ?= rtl/orewa_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+PORT_RTL ?= $(call patched,rtl/orewa_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)))
+XC_RTL ?= $(call patched,rtl/orewa_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/xc/*.sv)))
 PORT_SDC_FUNC := constraints/orewa_port_func.sdc
 PORT_SDC_SHIFT := constraints/orewa_port_shift.sdc
 PORT_SDC_ALL := $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) constraints/orewa_port_common.sdc
@@ -95,7 +123,7 @@ $(PORT_DIR)/rtl.f: FORCE
 	@printf '%s\n' $(PORT_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(PORT_STAMPS)/synth: FORCE $(PORT_DIR)/rtl.f
+$(PORT_STAMPS)/synth: FORCE $(PORT_DIR)/rtl.f $(SOURCES)/done
 	@$(call content_stamp,$@,$(PORT_RTL) $(PORT_SDC_ALL) tools/synth.tcl,$(call synth_stamp_words,$(PORT_TOP),$(call macro_libs,$(PORT_MACROS))))
 
 $(PORT_DIR)/synth.v: $(PORT_STAMPS)/synth
@@ -243,8 +271,7 @@ $(eval $(call signoff_quick,xc,orewa_xc,mutants,mutants,$(SIGNOFF_MUTANT_CORES))
 signoff-quick: $(SIGNOFF_QUICK)
 
 # Whole sign-off: both levels from RTL to GDS, the sign-off command at each
-# level, one at a time, then the project's own checks; then the ECO of
-# release 1.3 on the frozen top, its sign-off and the same checks on it
+# level, one at a time, then the project's own checks
 .PHONY: signoff
 SIGNOFF_CORES ?= 12
 # Both levels and the checks run whatever the verdict of each, and the
@@ -254,9 +281,6 @@ signoff: port-gds port-views xc-gds
 	signoff run signoff/orewa_port.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/orewa_xc.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-synth eco-gds || status=1; \
-	signoff run signoff/orewa_xc_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # Clock segment delays from the kit's cells and wires at SS and FF, for the
@@ -293,8 +317,11 @@ CI_TARGETS := signoff-quick port-ci
 -include tools/congestion.mk
 -include tools/hold.mk
 -include flow/handoff.mk
--include eco/eco.mk
 CI_TARGETS += xc-congestion-case xc-floorplan-picture-case
+
+# Every step that reads the patched copy waits for it
+$(SIGNOFF_QUICK) $(XC_STAMPS)/synth $(XC_STAMPS)/synth_box: $(SOURCES)/done
+checks-four-state checks-gates checks-cases checks-gate-cases: $(SOURCES)/done
 
 # CI: the partition's flow and checks, and the top's, side by side
 # Sign-off's quick groups come first in CI_TARGETS, because the longest of

@@ -1,10 +1,10 @@
 {
   "top": "orewa_xc",
   "files": [
-    "rtl/orewa_pkg.sv",
-    "rtl/common/*.sv",
-    "rtl/port/*.sv",
-    "rtl/xc/*.sv"
+    "build/sources/rtl/orewa_pkg.sv",
+    "build/sources/rtl/common/*.sv",
+    "build/sources/rtl/port/*.sv",
+    "build/sources/rtl/xc/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -72,8 +72,8 @@
       "tb/macros/fakeram7_256x256.v",
       "tb/macros/fakeram7_128x64.v",
       "tb/macros/fakeregfile_128x64.v",
-      "tb/orewa_ref_model.sv",
-      "tb/orewa_tb.sv"
+      "build/sources/tb/orewa_ref_model.sv",
+      "build/sources/tb/orewa_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
@@ -94,7 +94,7 @@
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",
-  "model": "tb/orewa_ref_model.sv",
+  "model": "build/sources/tb/orewa_ref_model.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_128x64",

@@ -1,13 +1,13 @@
 {
   "top": "orewa_port",
   "files": [
-    "rtl/orewa_pkg.sv",
-    "rtl/common/orewa_sync2.sv",
-    "rtl/common/orewa_reset_sync.sv",
-    "rtl/common/orewa_clock_mux.sv",
-    "rtl/common/orewa_clock_gate.sv",
-    "rtl/common/orewa_ring_ram.sv",
-    "rtl/port/*.sv"
+    "build/sources/rtl/orewa_pkg.sv",
+    "build/sources/rtl/common/orewa_sync2.sv",
+    "build/sources/rtl/common/orewa_reset_sync.sv",
+    "build/sources/rtl/common/orewa_clock_mux.sv",
+    "build/sources/rtl/common/orewa_clock_gate.sv",
+    "build/sources/rtl/common/orewa_ring_ram.sv",
+    "build/sources/rtl/port/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,13 +47,13 @@
   "bench": {
     "top": "orewa_tb",
     "files": [
-      "rtl/common/orewa_clock_gate.sv",
-      "rtl/xc/*.sv",
+      "build/sources/rtl/common/orewa_clock_gate.sv",
+      "build/sources/rtl/xc/*.sv",
       "tb/macros/fakeram7_256x256.v",
       "tb/macros/fakeram7_128x64.v",
       "tb/macros/fakeregfile_128x64.v",
-      "tb/orewa_ref_model.sv",
-      "tb/orewa_tb.sv"
+      "build/sources/tb/orewa_ref_model.sv",
+      "build/sources/tb/orewa_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_port0",
@@ -75,7 +75,7 @@
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",
-  "model": "tb/orewa_ref_model.sv",
+  "model": "build/sources/tb/orewa_ref_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -29,7 +29,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 # alone, for the mutant and coverage checks.
 [[extra_bench]]
 top = "orewa_more_tb"
-files = ["rtl/common/orewa_clock_gate.sv", "rtl/xc/*.sv", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
+files = ["build/sources/rtl/common/orewa_clock_gate.sv", "build/sources/rtl/xc/*.sv", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
 plusargs = ["+test=errors", "+test=burst", "+test=lapping", "+test=slots", "+test=resethold", "+test=contexts", "+test=scanpause"]
 timescale = "1ns/1fs"
 

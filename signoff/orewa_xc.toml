@@ -44,12 +44,23 @@ lef = "$views/orewa_port.lef"
 gds = "build/orewa_port/final.gds"
 lib = { slow = "$views/orewa_port_SS.lib", typical = "$views/orewa_port_TT.lib", fast = "$views/orewa_port_FF.lib" }
 
+# Runs of the patched bench
+# The bench has twelve runs at most and the frozen bench fills them, so the
+# runs of the protection commands and of the moved multiframe stand here:
+# they count for the mutant and coverage checks, which also need every run
+# to pass with no mutant on.
+[[extra_bench]]
+top = "orewa_tb"
+files = ["tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "build/sources/tb/orewa_tb.sv"]
+plusargs = ["+test=cmd_force", "+test=cmd_lockout", "+test=cmd_port3", "+test=cmd_compete", "+test=cmd_race", "+test=cmd_resets", "+test=cmd_registers"]
+timescale = "1ns/1fs"
+
 # Second bench
 # It reaches counts, skips and reset corners that the top-level bench leaves
 # alone, for the mutant and coverage checks.
 [[extra_bench]]
 top = "orewa_more_tb"
-files = ["tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
+files = ["tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "tests/bench/orewa_more_tb.sv"]
 plusargs = ["+test=errors", "+test=burst", "+test=lapping", "+test=slots", "+test=resethold", "+test=contexts", "+test=scanpause"]
 timescale = "1ns/1fs"
 
