@@ -11,7 +11,17 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
  module orewa_align
    import orewa_pkg::*;
  #(
-@@ -139,8 +142,22 @@
+@@ -91,6 +94,9 @@
+   logic [SLOT_BITS-1:0]          slot_s0;
+   logic [INDEX_BITS-1:0]         index_s0;
+   logic                          reads_context;
++  logic                          reads_s1;
++  logic                          reads_s2;
++  logic                          reads_s3;
+   logic                          drop_s1;
+   logic                          drop_s2;
+   logic                          drop_s3;
+@@ -139,8 +145,22 @@
    logic [2:0]                    pair_skip;
    logic [1:0]                    pair_count;
    logic [PHASE_BITS-1:0]         next_base;
@@ -34,16 +44,33 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
    // Ring read
    logic                          read_toggle;
    logic                          toggle_sample;
-@@ -348,7 +365,7 @@
+@@ -348,7 +368,8 @@
      end
      slot_s1 <= slot_s0;
      index_s1 <= index_s0;
 -    context_s1 <= context_lookup;
++    reads_s1 <= reads_context;
 +    context_s1 <= (sweep_go && sweep_index == index_s0) ? sweep_next : context_lookup;
    end
  
    // Stage 2: phase of the slot and ring addresses of its next words
-@@ -438,21 +455,78 @@
+@@ -362,6 +383,7 @@
+     end
+     slot_s2 <= slot_s1;
+     index_s2 <= index_s1;
++    reads_s2 <= reads_s1;
+     base_s2 <= context_s1;
+     compare_s2 <= phase_s1 + PHASE_BITS'(PAIRED);
+     for (int m = 0; m < CANDIDATES; m++) begin
+@@ -427,6 +449,7 @@
+     pair_skip <= skip_now;
+     pair_count <= count_now;
+     index_s3 <= index_s2;
++    reads_s3 <= reads_s2;
+     base_s3 <= base_s2;
+     advance_s3 <= skip_now + 3'(count_now);
+     skipped_s3 <= skip_now;
+@@ -438,21 +461,79 @@
    // Stage 4: context update
    assign keep_s3 = valid_s3 && aligned && !drop_s3;
    assign next_base = base_s3 + PHASE_BITS'(advance_s3) * SLOT_STRIDE;
@@ -55,6 +82,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  // A visit in flight on the context would write back a base read before the
 +  // sweep, so the sweep waits for it, unless the visit now starting on the
 +  // same context drops those in flight. That visit then takes the swept base.
++  // The odd slot of a pair writes nothing back and never holds the sweep.
 +  always_comb begin
 +    sweep_base = '0;
 +    for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -79,8 +107,8 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +
 +  assign sweep_next = sweep_base + PHASE_BITS'(sweep_skip) * SLOT_STRIDE;
 +  assign sweep_visited = reads_context && (index_s0 == sweep_index);
-+  assign sweep_blocked = ((index_s1 == sweep_index) || (index_s2 == sweep_index) || (index_s3 == sweep_index))
-+                         && !sweep_visited;
++  assign sweep_blocked = ((reads_s1 && index_s1 == sweep_index) || (reads_s2 && index_s2 == sweep_index)
++                          || (reads_s3 && index_s3 == sweep_index)) && !sweep_visited;
 +  assign sweep_go = aligned && !sweep_blocked;
 +
 +  always_ff @(posedge clk_div2) begin
@@ -127,7 +155,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      );
  
      context_clock_open_in_shift : assert property (
-@@ -464,7 +538,7 @@
+@@ -464,7 +545,7 @@
      logic [PHASE_BITS-1:0] base_q;
  
      always_ff @(posedge context_clock[c]) begin
@@ -136,7 +164,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      end
  
      assign context_base[c] = base_q;
-@@ -473,7 +547,7 @@
+@@ -473,7 +554,7 @@
    always_ff @(posedge clk_div2) begin
      if (!div2_rst_q) begin
        dropped_count <= '0;
