@@ -21,7 +21,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
    logic                          drop_s1;
    logic                          drop_s2;
    logic                          drop_s3;
-@@ -139,8 +145,22 @@
+@@ -139,8 +145,24 @@
    logic [2:0]                    pair_skip;
    logic [1:0]                    pair_count;
    logic [PHASE_BITS-1:0]         next_base;
@@ -40,11 +40,13 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  logic                          sweep_visited;
 +  logic                          sweep_blocked;
 +  logic                          sweep_go;
++  logic                          visit_writes;
++  logic [1:0][PHASE_BITS-1:0]    write_bus;
 +
    // Ring read
    logic                          read_toggle;
    logic                          toggle_sample;
-@@ -348,7 +368,8 @@
+@@ -348,7 +370,8 @@
      end
      slot_s1 <= slot_s0;
      index_s1 <= index_s0;
@@ -54,7 +56,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
    end
  
    // Stage 2: phase of the slot and ring addresses of its next words
-@@ -362,6 +383,7 @@
+@@ -362,6 +385,7 @@
      end
      slot_s2 <= slot_s1;
      index_s2 <= index_s1;
@@ -62,7 +64,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      base_s2 <= context_s1;
      compare_s2 <= phase_s1 + PHASE_BITS'(PAIRED);
      for (int m = 0; m < CANDIDATES; m++) begin
-@@ -427,6 +449,7 @@
+@@ -427,6 +451,7 @@
      pair_skip <= skip_now;
      pair_count <= count_now;
      index_s3 <= index_s2;
@@ -70,7 +72,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      base_s3 <= base_s2;
      advance_s3 <= skip_now + 3'(count_now);
      skipped_s3 <= skip_now;
-@@ -438,21 +461,79 @@
+@@ -438,21 +463,88 @@
    // Stage 4: context update
    assign keep_s3 = valid_s3 && aligned && !drop_s3;
    assign next_base = base_s3 + PHASE_BITS'(advance_s3) * SLOT_STRIDE;
@@ -83,6 +85,8 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  // sweep, so the sweep waits for it, unless the visit now starting on the
 +  // same context drops those in flight. That visit then takes the swept base.
 +  // The odd slot of a pair writes nothing back and never holds the sweep.
++  // Contexts of even and odd index load from a write bus each, so the sweep
++  // also waits while a visit writes back a context of its parity.
 +  always_comb begin
 +    sweep_base = '0;
 +    for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -107,8 +111,10 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +
 +  assign sweep_next = sweep_base + PHASE_BITS'(sweep_skip) * SLOT_STRIDE;
 +  assign sweep_visited = reads_context && (index_s0 == sweep_index);
-+  assign sweep_blocked = ((reads_s1 && index_s1 == sweep_index) || (reads_s2 && index_s2 == sweep_index)
-+                          || (reads_s3 && index_s3 == sweep_index)) && !sweep_visited;
++  assign visit_writes = writeback_s3 && keep_s3;
++  assign sweep_blocked = (((reads_s1 && index_s1 == sweep_index) || (reads_s2 && index_s2 == sweep_index)
++                           || (reads_s3 && index_s3 == sweep_index)) && !sweep_visited)
++                         || (visit_writes && index_s3[0] == sweep_index[0]);
 +  assign sweep_go = aligned && !sweep_blocked;
 +
 +  always_ff @(posedge clk_div2) begin
@@ -123,6 +129,11 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  assign sweep_dropped = PAIRED ? {sweep_skip, 1'b0} : {1'b0, sweep_skip};
 +  assign visit_dropped = keep_s3 ? skipped_s3 : 3'd0;
 +  assign dropped_sum = {1'b0, dropped_count} + 17'(visit_dropped) + 17'(sweep_go ? sweep_dropped : 4'd0);
++
++  for (genvar parity = 0; parity < 2; parity++) begin : g_write_bus
++    assign write_bus[parity] = load_pipe[1] ? align_base
++                             : (visit_writes && index_s3[0] == parity[0]) ? next_base : sweep_next;
++  end
 +
 +  // Each context is clocked only at an alignment, at its own write-back or
 +  // at its sweep
@@ -155,16 +166,16 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      );
  
      context_clock_open_in_shift : assert property (
-@@ -464,7 +545,7 @@
+@@ -464,7 +556,7 @@
      logic [PHASE_BITS-1:0] base_q;
  
      always_ff @(posedge context_clock[c]) begin
 -      base_q <= load_pipe[1] ? align_base : next_base;
-+      base_q <= load_pipe[1] ? align_base : (swept ? sweep_next : next_base);
++      base_q <= write_bus[c % 2];
      end
  
      assign context_base[c] = base_q;
-@@ -473,7 +554,7 @@
+@@ -473,7 +565,7 @@
    always_ff @(posedge clk_div2) begin
      if (!div2_rst_q) begin
        dropped_count <= '0;
