@@ -93,6 +93,23 @@ sources: $(SOURCES)/done
 # The project's checks simulate the patched copy
 export CHECK_SOURCES := $(SOURCES)
 
+# Release 1.3's design with the bench of today, on which the runs of the
+# unvisited slots must fail
+SOURCES_1_3 := $(BUILD)/sources_1_3
+SOURCE_PATCHES_1_3 := eco/rtl.patch eco/tb.patch
+
+$(BUILD)/stamps/sources_1_3: FORCE
+	@$(call content_stamp,$@,$(FROZEN_FILES) $(SOURCE_PATCHES_1_3),sources)
+
+$(SOURCES_1_3)/done: $(BUILD)/stamps/sources_1_3
+	rm -rf $(SOURCES_1_3)
+	mkdir -p $(SOURCES_1_3)
+	cp -r rtl tb $(SOURCES_1_3)/
+	for patch in $(SOURCE_PATCHES_1_3); do \
+	  patch -d $(SOURCES_1_3) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
 help:
 	@echo "make port-synth port-floorplan port-pins port-power port-scan port-global-place"
 	@echo "     port-stitch port-repair port-place port-check port-check-case port-early port-equiv"
@@ -321,7 +338,8 @@ CI_TARGETS += xc-congestion-case xc-floorplan-picture-case
 
 # Every step that reads the patched copy waits for it
 $(SIGNOFF_QUICK) $(XC_STAMPS)/synth $(XC_STAMPS)/synth_box: $(SOURCES)/done
-checks-four-state checks-gates checks-cases checks-gate-cases: $(SOURCES)/done
+checks-four-state checks-gates checks-cases checks-gate-cases checks-visit: $(SOURCES)/done
+checks-bench-cases: $(SOURCES)/done $(SOURCES_1_3)/done
 
 # CI: the partition's flow and checks, and the top's, side by side
 # Sign-off's quick groups come first in CI_TARGETS, because the longest of

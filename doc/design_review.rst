@@ -25,6 +25,8 @@ to R69 come from a review of the protection commands of release 1.3,
 worked from the requirements and the plan's protection, commit, reset and
 AXI4-Lite sections with the change written in, before its RTL patch was
 written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
+R70 and R71 were found by verification of release 1.3 and are answered in
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +780,28 @@ written. The covering runs are the release 1.3 bench's (``eco/tb.patch``).
      - The locked bench's 12 runs on the patched RTL
      - passed in the simulator: the 12 runs of the locked bench on the patched
        RTL
+   * - R70
+     - Four ``mframe_pulse`` moves 78 ``div2`` cycles apart leave slots 78 and
+       79 unvisited for 392 cycles. The 9-bit wait of their context then
+       aliases, and slot 78 delivers a word of slot 30. At 80 contexts a
+       ``ctl_slot`` sequence that leaves slot 78 unvisited for 240 cycles does
+       the same.
+     - major
+     - A sweep checks one context a cycle and skips and counts the lapped
+       words, so a context never waits long enough to alias (the plan,
+       Context sweep).
+     - TESTS_R70
+     - STATE_R70
+   * - R71
+     - Two divider alignment pulses within one slot cycle, each holding the
+       dividers for three ``clk_sys`` cycles, take the oldest word of some
+       slots past the lap limit at 40 contexts, and ``DROPPED`` grows by 2 or
+       4 in steady traffic, which the interface allowed.
+     - minor
+     - None in the design. The interface now allows no second pulse within
+       two slot cycles of the last aligned edge while traffic runs.
+     - None: a rule for the system
+     - closed in the interface; no test
 
 One risk was not shown to fail and is watched: the ``div2`` insertion delay
 at the far sinks of partition 3, estimated at 370 to 480 ps against the 420

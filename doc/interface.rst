@@ -247,6 +247,12 @@ Partition timing contract
 
 - ``ctl_slot`` = n sampled at ``div2`` edge k gives the slot word of slot n
   on ``ing_*`` from edge k + ``ING_LATENCY`` (``orewa_pkg``) for one cycle.
+- ``ctl_slot`` steps by one a cycle or jumps to 0, as the chip slot counter
+  does. A slot that jumps leave unvisited, for any length of time, loses
+  the words that the writer laps (counted in ``DROPPED``) and never carries
+  another slot's word. The partition's context sweep relies on that order,
+  and a sequence that the top never presents, such as a visit on a new
+  context every fourth cycle, could slow it below once a slot cycle.
 - ``egr_*`` carries one slot word per ``div2`` cycle in slot order. The
   partition pairs slot 2k with slot 2k+1 by the parity of ``egr_slot``.
   ``tx_pair`` is ``egr_slot`` / 2 (rounded down), so ``egr_slot`` 80 to 127
@@ -391,7 +397,9 @@ skipped slot number counts exactly one error and one alignment. ``DROPPED`` coun
 that the writer lapped before it was read. The first word of each slot can be
 lapped before the slot's first visit after an alignment, so ``DROPPED`` can
 grow by at most 80 at each alignment, the first included, and never grows in
-steady traffic at up to 100 ppm.
+steady traffic at up to 100 ppm. The words of a slot that the chip slot
+counter leaves out are counted about once a slot cycle as they are lapped,
+not at the slot's next visit.
 
 Routing map row
 ~~~~~~~~~~~~~~~

@@ -852,7 +852,7 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
    // Watchdog
  
    real watchdog_ns = 60000.0;
-@@ -2650,6 +3283,68 @@
+@@ -2650,6 +3283,252 @@
      $finish;
    endfunction
  
@@ -918,16 +918,204 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +    end
 +  end
 +
++  // Egress slot identity on a straight map. Every framer word must leave on
++  // its own port and slot, in sequence and never twice, in a traffic hit too.
++  bit identity_on = 0;
++  int identity_seq [4][80];
++  int identity_gap [4][80];
++  int identity_words [4][80];
++
++  function automatic void identity_clear();
++    for (int q = 0; q < NUM_PORTS; q++) begin
++      for (int s = 0; s < NUM_SLOTS; s++) begin
++        identity_seq[q][s] = -1;
++        identity_gap[q][s] = 0;
++        identity_words[q][s] = 0;
++      end
++    end
++  endfunction
++
++  function automatic void identity_take(int q, int s, logic [1:0] valid, logic [255:0] data);
++    lane_decode_t lane;
++    for (int i = 0; i < LANES; i++) begin
++      if (valid[i] !== 1'b1) continue;
++      lane = decode_lane(data[128*i +: 128]);
++      if (lane.kind == LANE_AIS) continue;
++      if (lane.kind != LANE_WORD) begin
++        fail($sformatf("port %0d slot %0d: lane %0d holds neither a framer word nor AIS", q, s, i));
++        continue;
++      end
++      if (lane.port != q || lane.slot != s) begin
++        fail($sformatf("port %0d slot %0d: lane %0d carries port %0d slot %0d seq %0d", q, s, i, lane.port, lane.slot,
++                       lane.seq));
++        continue;
++      end
++      if (identity_seq[q][s] >= 0) begin
++        if (lane.seq <= identity_seq[q][s]) begin
++          fail($sformatf("port %0d slot %0d: seq %0d after %0d, repeated or out of order", q, s, lane.seq,
++                         identity_seq[q][s]));
++        end else begin
++          identity_gap[q][s] += lane.seq - identity_seq[q][s] - 1;
++        end
++      end
++      identity_seq[q][s] = lane.seq;
++      identity_words[q][s]++;
++    end
++  endfunction
++
++  always @(negedge clk_sys) begin
++    if (identity_on && div4_last) begin
++      for (int q = 0; q < NUM_PORTS; q++) begin
++        if ($isunknown(tx_pair[q]) || tx_pair[q] >= 6'(NUM_SLOTS / 2)) begin
++          fail($sformatf("port %0d: tx_pair %0d", q, tx_pair[q]));
++          continue;
++        end
++        for (int half = 0; half < 2; half++) begin
++          identity_take(q, 2 * int'(tx_pair[q]) + half, tx_valid[q][2*half +: 2], tx_data[q][256*half +: 256]);
++        end
++      end
++    end
++  end
++
++  // Four multiframe pulses, each one div4 cycle early and sampled at divider
++  // count 0. The chip slot counter loads 0 where it would hold 78, runs 0 to
++  // 77 three more times, and slots 78 and 79 wait 392 div2 cycles, about 570
++  // words, for their next visit. That is more than 512 writes, the range of
++  // the read side's nine-bit count, so an alias of 512 would read a word of
++  // slot 30 for slot 78. At most two words of a slot are still in the ring
++  // at that visit, so all others written in the wait must be skipped.
++  localparam int MOVES = 4;
++  localparam int SHORT_CYCLE = NUM_SLOTS - 2;
++  localparam int SHORT_WAIT = NUM_SLOTS + MOVES * SHORT_CYCLE;
++
++  task automatic test_mframe_moves();
++    logic [31:0] dropped [4];
++    logic [31:0] data;
++    longint boundary_before;
++    longint previous;
++    int short_cycles;
++    int next_length;
++    int grown;
++    int least;
++    int missing;
++    int last_slots;
++    int words_before [4][2];
++    int words_checked;
++
++    mframe_phase = 0;
++    bring_up();
++    program_straight_map();
++    request_commit("straight map");
++    wait_commit_done();
++    settle(3);
++    identity_clear();
++    identity_on = 1;
++    settle(2);
++    for (int p = 0; p < NUM_PORTS; p++) read_ok(port_reg(p, 7), dropped[p]);
++
++    // the moves
++    wait (tx_pair[0] == 6'd20);
++    boundary_before = boundary_div2[$];
++    mframe_early_step = 1;
++    mframe_early_left = MOVES - 1;
++    mframe_div4_base = mframe_div4_base - 1;
++    hit_until = $realtime + 12.0 * slot_cycle_ns();
++    latency_low = 1.0e9;
++    latency_high = -1.0e9;
++    note($sformatf("mframe_pulse %0d times one div4 cycle early", MOVES));
++    wait (mframe_early_left == 0);
++    settle(12);
++
++    // the counter ran four short slot cycles, then full ones again
++    short_cycles = 0;
++    next_length = -1;
++    previous = boundary_before;
++    foreach (boundary_div2[i]) begin
++      if (boundary_div2[i] <= boundary_before) continue;
++      if (boundary_div2[i] - previous == SHORT_CYCLE && next_length < 0) begin
++        if (short_cycles == 0) begin
++          note($sformatf("chip slot counter loaded 0 in place of %0d at div2 cycle %0d", SHORT_CYCLE,
++                         boundary_div2[i] - BOUNDARY_DELAY));
++        end
++        short_cycles++;
++      end else if (next_length < 0) begin
++        next_length = int'(boundary_div2[i] - previous);
++      end
++      previous = boundary_div2[i];
++    end
++    if (short_cycles != MOVES || next_length != NUM_SLOTS) begin
++      fail($sformatf("%0d slot cycles of %0d div2 cycles, then one of %0d", short_cycles, SHORT_CYCLE, next_length));
++    end
++
++    // slots 78 and 79 carry their own words again
++    for (int q = 0; q < NUM_PORTS; q++) begin
++      for (int i = 0; i < 2; i++) words_before[q][i] = identity_words[q][SHORT_CYCLE + i];
++    end
++    settle(3);
++    for (int q = 0; q < NUM_PORTS; q++) begin
++      for (int i = 0; i < 2; i++) begin
++        if (identity_words[q][SHORT_CYCLE + i] - words_before[q][i] < 3) begin
++          fail($sformatf("port %0d slot %0d: %0d words in the last 3 slot cycles", q, SHORT_CYCLE + i,
++                         identity_words[q][SHORT_CYCLE + i] - words_before[q][i]));
++        end
++      end
++    end
++
++    // DROPPED counts the lapped words, and only words that never left
++    words_checked = 0;
++    for (int p = 0; p < NUM_PORTS; p++) begin
++      read_ok(port_reg(p, 7), data);
++      grown = int'(data[15:0]) - int'(dropped[p][15:0]);
++      missing = 0;
++      for (int s = 0; s < NUM_SLOTS; s++) begin
++        missing += identity_gap[p][s];
++        words_checked += identity_words[p][s];
++      end
++      last_slots = identity_gap[p][SHORT_CYCLE] + identity_gap[p][SHORT_CYCLE + 1];
++      note($sformatf("port %0d: DROPPED grew by %0d, %0d words missing at the egress, %0d of them in slots %0d and %0d",
++                     p, grown, missing, last_slots, SHORT_CYCLE, SHORT_CYCLE + 1));
++      least = 2 * (int'($floor(SHORT_WAIT * 2.0 * sys_period / (NUM_SLOTS * rx_period[p]))) - 2);
++      if (grown < least) begin
++        fail($sformatf("port %0d: DROPPED grew by %0d, at least %0d words of slots %0d and %0d were lapped", p, grown,
++                       least, SHORT_CYCLE, SHORT_CYCLE + 1));
++      end
++      if (grown > missing) begin
++        fail($sformatf("port %0d: DROPPED grew by %0d, only %0d words are missing", p, grown, missing));
++      end
++      if (ALIGN_CONTEXTS == NUM_SLOTS / 2 && grown % 2 != 0) begin
++        fail($sformatf("port %0d: DROPPED grew by %0d, an odd number, with paired contexts", p, grown));
++      end
++    end
++    identity_on = 0;
++    note($sformatf("%0d egress words checked for their own port and slot", words_checked));
++    if (words_checked < NUM_PORTS * NUM_SLOTS * 10) fail($sformatf("only %0d egress words checked", words_checked));
++  endtask
++
++  bit moves_run_start = 0;
++  bit moves_run_done = 0;
++
++  initial begin
++    wait (moves_run_start);
++    if (test_name == "mframe_moves") begin
++      test_mframe_moves();
++      moves_run_done = 1;
++    end
++  end
++
    // Main
  
    initial begin
-@@ -2693,6 +3388,10 @@
+@@ -2693,6 +3572,14 @@
        "align": test_align();
        "mframe": test_mframe();
        "registers": test_registers();
 +      "cmd_force", "cmd_lockout", "cmd_port3", "cmd_compete", "cmd_race", "cmd_resets", "cmd_registers": begin
 +        command_run_start = 1;
 +        wait (command_run_done);
++      end
++      "mframe_moves": begin
++        moves_run_start = 1;
++        wait (moves_run_done);
 +      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase

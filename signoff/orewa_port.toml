@@ -24,6 +24,16 @@ sdc = ["constraints/orewa_port_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Runs of the patched bench
+# The frozen bench fills the twelve runs of the bench, so the run of the
+# moved multiframe, which leaves two slots unvisited for 392 div2 cycles,
+# stands here for the mutant and coverage checks.
+[[extra_bench]]
+top = "orewa_tb"
+files = ["build/sources/rtl/common/orewa_clock_gate.sv", "build/sources/rtl/xc/*.sv", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "build/sources/tb/orewa_tb.sv"]
+plusargs = ["+test=mframe_moves"]
+timescale = "1ns/1fs"
+
 # Second bench
 # It reaches counts, skips and reset corners that the top-level bench leaves
 # alone, for the mutant and coverage checks.
