@@ -53,8 +53,9 @@ CHECK_SIM_ENV = CHECK_SIM='$(CHECK_SIM)' CHECK_CELL_MODELS=$(CHECK_CELL_MODELS) 
 
 .PHONY: checks checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization
 .PHONY: checks-four-state checks-scan checks-gates checks-keepout checks-cases checks-gate-cases checks-keepout-case
+.PHONY: checks-visit checks-bench-cases
 
-checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan checks-gates checks-keepout
+checks: checks-clock-tree checks-pairs checks-flat checks-slvt checks-utilization checks-four-state checks-scan checks-gates checks-keepout checks-visit
 
 # Clock tree: each level, then both levels linked
 CHECK_TREE_LINES := grep -E '^(clock|clk|div|rx|note|PASS|FAIL)'
@@ -184,4 +185,14 @@ checks-gate-cases:
 	$(call check_must_fail,gate_context_shift_closed,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/context_gate_shift_closed.patch +test=align +seed=1)
 	$(call check_must_fail,gate_ring_open,$(CHECK_SIM_ENV) scripts/gate_bench.sh --patch tests/cases/ring_read_gate_open.patch +test=workload +seed=1)
 
-CI_TARGETS += checks-cases checks-gate-cases checks-keepout-case
+# The partition bench at 80 contexts, which sign-off cannot run since its
+# benches take no parameter
+checks-visit:
+	$(CHECK_SIM_ENV) scripts/bench_run.sh $(CHECK_SOURCES) tests/bench/orewa_port_visit_tb.sv orewa_port_visit_tb +test=unvisited +seed=1
+
+# Both runs of the unvisited slots on release 1.3's design, which must fail
+checks-bench-cases:
+	$(call check_must_fail,moves_release_1_3,$(CHECK_SIM_ENV) scripts/bench_run.sh $(SOURCES_1_3) $(SOURCES_1_3)/tb/orewa_tb.sv orewa_tb +test=mframe_moves +seed=1)
+	$(call check_must_fail,visit_release_1_3,$(CHECK_SIM_ENV) scripts/bench_run.sh $(SOURCES_1_3) tests/bench/orewa_port_visit_tb.sv orewa_port_visit_tb +test=unvisited +seed=1)
+
+CI_TARGETS += checks-cases checks-gate-cases checks-keepout-case checks-visit checks-bench-cases
