@@ -852,7 +852,7 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
    // Watchdog
  
    real watchdog_ns = 60000.0;
-@@ -2650,6 +3283,252 @@
+@@ -2650,6 +3283,264 @@
      $finish;
    endfunction
  
@@ -984,9 +984,11 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +  // the read side's nine-bit count, so an alias of 512 would read a word of
 +  // slot 30 for slot 78. At most two words of a slot are still in the ring
 +  // at that visit, so all others written in the wait must be skipped.
++  // +moves_cycle=72 makes the short slot cycles 72 div2 cycles long, so that
++  // slots 72 to 79 wait 368 cycles and the contexts left out hold every
++  // index modulo 4.
 +  localparam int MOVES = 4;
-+  localparam int SHORT_CYCLE = NUM_SLOTS - 2;
-+  localparam int SHORT_WAIT = NUM_SLOTS + MOVES * SHORT_CYCLE;
++  int short_cycle = NUM_SLOTS - 2;
 +
 +  task automatic test_mframe_moves();
 +    logic [31:0] dropped [4];
@@ -999,8 +1001,17 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +    int least;
 +    int missing;
 +    int last_slots;
-+    int words_before [4][2];
++    int words_before [4][80];
 +    int words_checked;
++    int short_wait;
++    int left_out;
++
++    void'($value$plusargs("moves_cycle=%d", short_cycle));
++    if (short_cycle % 2 != 0 || short_cycle < 60 || short_cycle > NUM_SLOTS - 2) begin
++      fail($sformatf("moves_cycle=%0d: an even number of 60 to %0d", short_cycle, NUM_SLOTS - 2));
++    end
++    short_wait = NUM_SLOTS + MOVES * short_cycle;
++    left_out = NUM_SLOTS - short_cycle;
 +
 +    mframe_phase = 0;
 +    bring_up();
@@ -1016,13 +1027,13 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +    // the moves
 +    wait (tx_pair[0] == 6'd20);
 +    boundary_before = boundary_div2[$];
-+    mframe_early_step = 1;
++    mframe_early_step = left_out / 2;
 +    mframe_early_left = MOVES - 1;
-+    mframe_div4_base = mframe_div4_base - 1;
++    mframe_div4_base = mframe_div4_base - mframe_early_step;
 +    hit_until = $realtime + 12.0 * slot_cycle_ns();
 +    latency_low = 1.0e9;
 +    latency_high = -1.0e9;
-+    note($sformatf("mframe_pulse %0d times one div4 cycle early", MOVES));
++    note($sformatf("mframe_pulse %0d times %0d div4 cycles early", MOVES, mframe_early_step));
 +    wait (mframe_early_left == 0);
 +    settle(12);
 +
@@ -1032,9 +1043,9 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +    previous = boundary_before;
 +    foreach (boundary_div2[i]) begin
 +      if (boundary_div2[i] <= boundary_before) continue;
-+      if (boundary_div2[i] - previous == SHORT_CYCLE && next_length < 0) begin
++      if (boundary_div2[i] - previous == short_cycle && next_length < 0) begin
 +        if (short_cycles == 0) begin
-+          note($sformatf("chip slot counter loaded 0 in place of %0d at div2 cycle %0d", SHORT_CYCLE,
++          note($sformatf("chip slot counter loaded 0 in place of %0d at div2 cycle %0d", short_cycle,
 +                         boundary_div2[i] - BOUNDARY_DELAY));
 +        end
 +        short_cycles++;
@@ -1044,19 +1055,19 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +      previous = boundary_div2[i];
 +    end
 +    if (short_cycles != MOVES || next_length != NUM_SLOTS) begin
-+      fail($sformatf("%0d slot cycles of %0d div2 cycles, then one of %0d", short_cycles, SHORT_CYCLE, next_length));
++      fail($sformatf("%0d slot cycles of %0d div2 cycles, then one of %0d", short_cycles, short_cycle, next_length));
 +    end
 +
-+    // slots 78 and 79 carry their own words again
++    // the slots left out carry their own words again
 +    for (int q = 0; q < NUM_PORTS; q++) begin
-+      for (int i = 0; i < 2; i++) words_before[q][i] = identity_words[q][SHORT_CYCLE + i];
++      for (int s = short_cycle; s < NUM_SLOTS; s++) words_before[q][s] = identity_words[q][s];
 +    end
 +    settle(3);
 +    for (int q = 0; q < NUM_PORTS; q++) begin
-+      for (int i = 0; i < 2; i++) begin
-+        if (identity_words[q][SHORT_CYCLE + i] - words_before[q][i] < 3) begin
-+          fail($sformatf("port %0d slot %0d: %0d words in the last 3 slot cycles", q, SHORT_CYCLE + i,
-+                         identity_words[q][SHORT_CYCLE + i] - words_before[q][i]));
++      for (int s = short_cycle; s < NUM_SLOTS; s++) begin
++        if (identity_words[q][s] - words_before[q][s] < 3) begin
++          fail($sformatf("port %0d slot %0d: %0d words in the last 3 slot cycles", q, s,
++                         identity_words[q][s] - words_before[q][s]));
 +        end
 +      end
 +    end
@@ -1071,13 +1082,14 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
 +        missing += identity_gap[p][s];
 +        words_checked += identity_words[p][s];
 +      end
-+      last_slots = identity_gap[p][SHORT_CYCLE] + identity_gap[p][SHORT_CYCLE + 1];
-+      note($sformatf("port %0d: DROPPED grew by %0d, %0d words missing at the egress, %0d of them in slots %0d and %0d",
-+                     p, grown, missing, last_slots, SHORT_CYCLE, SHORT_CYCLE + 1));
-+      least = 2 * (int'($floor(SHORT_WAIT * 2.0 * sys_period / (NUM_SLOTS * rx_period[p]))) - 2);
++      last_slots = 0;
++      for (int s = short_cycle; s < NUM_SLOTS; s++) last_slots += identity_gap[p][s];
++      note($sformatf("port %0d: DROPPED grew by %0d, %0d words missing at the egress, %0d of them in slots %0d to %0d",
++                     p, grown, missing, last_slots, short_cycle, NUM_SLOTS - 1));
++      least = left_out * (int'($floor(short_wait * 2.0 * sys_period / (NUM_SLOTS * rx_period[p]))) - 2);
 +      if (grown < least) begin
-+        fail($sformatf("port %0d: DROPPED grew by %0d, at least %0d words of slots %0d and %0d were lapped", p, grown,
-+                       least, SHORT_CYCLE, SHORT_CYCLE + 1));
++        fail($sformatf("port %0d: DROPPED grew by %0d, at least %0d words of slots %0d to %0d were lapped", p, grown,
++                       least, short_cycle, NUM_SLOTS - 1));
 +      end
 +      if (grown > missing) begin
 +        fail($sformatf("port %0d: DROPPED grew by %0d, only %0d words are missing", p, grown, missing));
@@ -1105,7 +1117,7 @@ diff -ru a/tb/orewa_tb.sv b/tb/orewa_tb.sv
    // Main
  
    initial begin
-@@ -2693,6 +3572,14 @@
+@@ -2693,6 +3584,14 @@
        "align": test_align();
        "mframe": test_mframe();
        "registers": test_registers();

@@ -31,7 +31,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[extra_bench]]
 top = "orewa_tb"
 files = ["build/sources/rtl/common/orewa_clock_gate.sv", "build/sources/rtl/xc/*.sv", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "build/sources/tb/orewa_tb.sv"]
-plusargs = ["+test=mframe_moves"]
+plusargs = ["+test=mframe_moves", "+test=mframe_moves +moves_cycle=72"]
 timescale = "1ns/1fs"
 
 # Second bench

@@ -52,7 +52,7 @@ lib = { slow = "$views/orewa_port_SS.lib", typical = "$views/orewa_port_TT.lib",
 [[extra_bench]]
 top = "orewa_tb"
 files = ["tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeregfile_128x64.v", "build/sources/tb/orewa_ref_model.sv", "build/sources/tb/orewa_tb.sv"]
-plusargs = ["+test=cmd_force", "+test=cmd_lockout", "+test=cmd_port3", "+test=cmd_compete", "+test=cmd_race", "+test=cmd_resets", "+test=cmd_registers", "+test=mframe_moves"]
+plusargs = ["+test=cmd_force", "+test=cmd_lockout", "+test=cmd_port3", "+test=cmd_compete", "+test=cmd_race", "+test=cmd_resets", "+test=cmd_registers", "+test=mframe_moves", "+test=mframe_moves +moves_cycle=72"]
 timescale = "1ns/1fs"
 
 # Second bench
