@@ -193,6 +193,7 @@ checks-visit:
 # Both runs of the unvisited slots on release 1.3's design, which must fail
 checks-bench-cases:
 	$(call check_must_fail,moves_release_1_3,$(CHECK_SIM_ENV) scripts/bench_run.sh $(SOURCES_1_3) $(SOURCES_1_3)/tb/orewa_tb.sv orewa_tb +test=mframe_moves +seed=1)
+	$(call check_must_fail,moves_72_release_1_3,$(CHECK_SIM_ENV) scripts/bench_run.sh $(SOURCES_1_3) $(SOURCES_1_3)/tb/orewa_tb.sv orewa_tb +test=mframe_moves +moves_cycle=72 +seed=1)
 	$(call check_must_fail,visit_release_1_3,$(CHECK_SIM_ENV) scripts/bench_run.sh $(SOURCES_1_3) tests/bench/orewa_port_visit_tb.sv orewa_port_visit_tb +test=unvisited +seed=1)
 
 CI_TARGETS += checks-cases checks-gate-cases checks-keepout-case checks-visit checks-bench-cases
