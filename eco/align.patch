@@ -11,7 +11,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
  module orewa_align
    import orewa_pkg::*;
  #(
-@@ -91,6 +94,9 @@
+@@ -91,9 +94,13 @@
    logic [SLOT_BITS-1:0]          slot_s0;
    logic [INDEX_BITS-1:0]         index_s0;
    logic                          reads_context;
@@ -21,7 +21,11 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
    logic                          drop_s1;
    logic                          drop_s2;
    logic                          drop_s3;
-@@ -139,8 +145,24 @@
++  logic [INDEX_BITS-1:0]         lookup_index;
+   logic [PHASE_BITS-1:0]         context_lookup;
+   logic                          valid_s1;
+   logic [SLOT_BITS-1:0]          slot_s1;
+@@ -139,8 +146,25 @@
    logic [2:0]                    pair_skip;
    logic [1:0]                    pair_count;
    logic [PHASE_BITS-1:0]         next_base;
@@ -39,6 +43,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  logic [PHASE_BITS-1:0]         sweep_next;
 +  logic                          sweep_visited;
 +  logic                          sweep_blocked;
++  logic                          sweep_ready;
 +  logic                          sweep_go;
 +  logic                          visit_writes;
 +  logic [1:0][PHASE_BITS-1:0]    write_bus;
@@ -46,17 +51,37 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
    // Ring read
    logic                          read_toggle;
    logic                          toggle_sample;
-@@ -348,7 +370,8 @@
+@@ -330,11 +354,15 @@
+   assign drop_s2 = reads_context && (index_s2 == index_s0);
+   assign drop_s3 = reads_context && (index_s3 == index_s0);
+ 
+-  // Stage 1: context lookup, defined for every index
++  // Stage 1: context lookup, defined for every index. With paired contexts
++  // the sweep takes the lookup in the cycles in which no visit reads one, and
++  // the odd slot keeps the context that its even partner looked up.
++  assign lookup_index = (PAIRED && !reads_context) ? sweep_index : index_s0;
++
+   always_comb begin
+     context_lookup = '0;
+     for (int c = 0; c < NUM_CONTEXTS; c++) begin
+-      if (index_s0 == INDEX_BITS'(c)) begin
++      if (lookup_index == INDEX_BITS'(c)) begin
+         context_lookup = context_base[c];
+       end
+     end
+@@ -348,7 +376,10 @@
      end
      slot_s1 <= slot_s0;
      index_s1 <= index_s0;
 -    context_s1 <= context_lookup;
 +    reads_s1 <= reads_context;
-+    context_s1 <= (sweep_go && sweep_index == index_s0) ? sweep_next : context_lookup;
++    if (reads_context || !PAIRED) begin
++      context_s1 <= (sweep_go && sweep_index == index_s0) ? sweep_next : context_lookup;
++    end
    end
  
    // Stage 2: phase of the slot and ring addresses of its next words
-@@ -362,6 +385,7 @@
+@@ -362,6 +393,7 @@
      end
      slot_s2 <= slot_s1;
      index_s2 <= index_s1;
@@ -64,7 +89,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      base_s2 <= context_s1;
      compare_s2 <= phase_s1 + PHASE_BITS'(PAIRED);
      for (int m = 0; m < CANDIDATES; m++) begin
-@@ -427,6 +451,7 @@
+@@ -427,6 +459,7 @@
      pair_skip <= skip_now;
      pair_count <= count_now;
      index_s3 <= index_s2;
@@ -72,7 +97,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      base_s3 <= base_s2;
      advance_s3 <= skip_now + 3'(count_now);
      skipped_s3 <= skip_now;
-@@ -438,21 +463,88 @@
+@@ -438,21 +471,95 @@
    // Stage 4: context update
    assign keep_s3 = valid_s3 && aligned && !drop_s3;
    assign next_base = base_s3 + PHASE_BITS'(advance_s3) * SLOT_STRIDE;
@@ -87,13 +112,20 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  // The odd slot of a pair writes nothing back and never holds the sweep.
 +  // Contexts of even and odd index load from a write bus each, so the sweep
 +  // also waits while a visit writes back a context of its parity.
-+  always_comb begin
-+    sweep_base = '0;
-+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-+      if (sweep_index == INDEX_BITS'(c)) begin
-+        sweep_base = context_base[c];
++  if (PAIRED) begin : g_shared_lookup
++    assign sweep_base = context_lookup;
++    assign sweep_ready = !reads_context || (index_s0 == sweep_index);
++  end else begin : g_sweep_lookup
++    always_comb begin
++      sweep_base = '0;
++      for (int c = 0; c < NUM_CONTEXTS; c++) begin
++        if (sweep_index == INDEX_BITS'(c)) begin
++          sweep_base = context_base[c];
++        end
 +      end
 +    end
++
++    assign sweep_ready = 1'b1;
 +  end
 +
 +  assign sweep_slot = PAIRED ? PHASE_BITS'({sweep_index, 1'b1}) : PHASE_BITS'(sweep_index);
@@ -115,12 +147,12 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
 +  assign sweep_blocked = (((reads_s1 && index_s1 == sweep_index) || (reads_s2 && index_s2 == sweep_index)
 +                           || (reads_s3 && index_s3 == sweep_index)) && !sweep_visited)
 +                         || (visit_writes && index_s3[0] == sweep_index[0]);
-+  assign sweep_go = aligned && !sweep_blocked;
++  assign sweep_go = aligned && sweep_ready && !sweep_blocked;
 +
 +  always_ff @(posedge clk_div2) begin
 +    if (!div2_rst_q) begin
 +      sweep_index <= '0;
-+    end else if (!aligned || !sweep_blocked) begin
++    end else if (!aligned || (sweep_ready && !sweep_blocked)) begin
 +      sweep_index <= (sweep_index == INDEX_BITS'(NUM_CONTEXTS - 1)) ? '0 : sweep_index + 1'b1;
 +    end
 +  end
@@ -166,7 +198,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      );
  
      context_clock_open_in_shift : assert property (
-@@ -464,7 +556,7 @@
+@@ -464,7 +571,7 @@
      logic [PHASE_BITS-1:0] base_q;
  
      always_ff @(posedge context_clock[c]) begin
@@ -175,7 +207,7 @@ diff -ru a/rtl/port/orewa_align.sv b/rtl/port/orewa_align.sv
      end
  
      assign context_base[c] = base_q;
-@@ -473,7 +565,7 @@
+@@ -473,7 +580,7 @@
    always_ff @(posedge clk_div2) begin
      if (!div2_rst_q) begin
        dropped_count <= '0;
