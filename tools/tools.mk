@@ -8,7 +8,10 @@ EQUIV_EXE ?= eqcheck
 
 # Synthesis
 # $(call synth_command,TOP,OUT_DIR,FILE_LIST,SDC,MACRO_LIBS,BLACK_BOXES)
+# The partition takes the higher effort, whose smaller area keeps its outline
+# close to release 1.3's (see the Makefile).
 SYNTH_EFFORT ?= medium
+PORT_SYNTH_EFFORT ?= high
 synth_command = $(SYNTH_EXE) tools/synth.tcl top=$(1) out=$(2) files=$(3) sdc=$(4) \
   sdc_dir=$(SIGNOFF_SDC_DIR) "libs=$(LIBS_SLOW_CELLS) $(5)" "dont_use=$(SYNTH_DONT_USE)" \
   "blackbox=$(6)" threads=$(THREADS) effort=$(SYNTH_EFFORT)
