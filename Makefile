@@ -143,6 +143,11 @@ $(PORT_DIR)/rtl.f: FORCE
 $(PORT_STAMPS)/synth: FORCE $(PORT_DIR)/rtl.f $(SOURCES)/done
 	@$(call content_stamp,$@,$(PORT_RTL) $(PORT_SDC_ALL) tools/synth.tcl,$(call synth_stamp_words,$(PORT_TOP),$(call macro_libs,$(PORT_MACROS))))
 
+# The partition's outline follows its cell area, and the top's floorplan and
+# clock trees follow the outline: 1.35 um more width took the top's div2 tree
+# from four levels to five, about 30 ps later at every register (runs R2, R4).
+$(PORT_STAMPS)/synth $(PORT_DIR)/synth.v: SYNTH_EFFORT = $(PORT_SYNTH_EFFORT)
+
 $(PORT_DIR)/synth.v: $(PORT_STAMPS)/synth
 	$(call synth_command,$(PORT_TOP),$(PORT_DIR),$(PORT_DIR)/rtl.f,$(PORT_SDC_FUNC),$(call macro_libs,$(PORT_MACROS))) > $(PORT_DIR)/synth.log 2>&1 || { tail -20 $(PORT_DIR)/synth.log; exit 1; }
 	@cat $(PORT_DIR)/synth_counts.tsv
