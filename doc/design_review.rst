@@ -790,8 +790,11 @@ release 1.4.
      - A sweep checks one context a cycle and skips and counts the lapped
        words, so a context never waits long enough to alias (the plan,
        Context sweep).
-     - TESTS_R70
-     - STATE_R70
+     - ``mframe_moves`` and ``mframe_moves +moves_cycle=72`` (patched
+       bench), ``unvisited`` (partition bench at 80 contexts); all three fail
+       on release 1.3's design (``checks-bench-cases``)
+     - passed in the simulator, and in sign-off's coverage and mutant checks
+       at both levels, which run them with no mutant on (R5)
    * - R71
      - Two divider alignment pulses within one slot cycle, each holding the
        dividers for three ``clk_sys`` cycles, take the oldest word of some

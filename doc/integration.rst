@@ -80,25 +80,17 @@ and the M7 supply straps. Below M6 it leaves the keep-out open for the
 chip's own cells. The partition's abstract leaves M6 open between its
 supply straps, because the top runs its east-west buses there.
 
-Release 1.3
+Release 1.4
 ~~~~~~~~~~~
 
-Release 1.3 is an ECO on the routed top of release 1.2.1, which adds the
-protection commands ``PROTECT_CMD`` (0x0028) and ``PROTECT_ACTIVE``
-(0x002C). Software sees two registers more. The chip sees no new port, no
-moved pin, the same outline and the same shapes on M6 and above, and the
-partition is release 1.2.1's. ``make handoff`` also leaves the ECO's top in
-``build/handoff/orewa_xc_eco``: ``orewa_xc_eco.gds``, ``orewa_xc_eco.v``,
-``orewa_xc_eco_SS.spef``, ``orewa_xc_eco_TT.spef`` and
-``orewa_xc_eco_FF.spef`` from sign-off's run on it, and the resolved
-``orewa_xc_eco_func.sdc`` and ``orewa_xc_eco_shift.sdc``. These replace the
-top's GDS, netlist, parasitics and resolved constraints of release 1.2.1,
-so the chip's timing is run again with them. The ECO's top has 12
-registers more, in two of the top's scan chains, so scan patterns change,
-while the number of chains and their pins do not. The top's abstract and
-Liberty models are not written again for release 1.3: every new gate reads
-and feeds registers only, so no port's path changes, but no model was made
-to show it.
+Release 1.4 has the protection commands ``PROTECT_CMD`` (0x0028) and
+``PROTECT_ACTIVE`` (0x002C) of release 1.3 and the context sweep of the
+partitions' read side. Both levels are laid out again, so every view of
+both levels is new, and ``make handoff`` writes them as for any release.
+The top keeps its outline, pins and ports. The partition is 0.86 um wider
+than release 1.3's, and the top's placement, trees and routes are new, so
+the chip's timing is run again with the new views and scan patterns are
+generated again (the top has 12 registers more, each partition 9).
 
 Clocks and pulses
 -----------------

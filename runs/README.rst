@@ -577,9 +577,69 @@ beside each run that decided something.
      - 93,138 die
      - 11,395 a partition, 56,773 top, 56,857 ECO top
      - ``closing_run_q4.rst``
+   * - R1
+     - both
+     - eef7bb2
+     - ``make signoff``: the partition with the first context sweep, 174 rows; the top's final stage stopped on 134 shorts on M6 at the partitions' north pins, under the top's supply straps
+     -
+     -
+     -
+     -
+     - 134 shorts (top)
+     - 4,630 partition die
+     -
+     - ``release_1_4.rst``
+   * - R2
+     - both
+     - 06377aa
+     - ``make signoff``: 172 rows; SIGNOFF PASS at ``orewa_port`` and ``orewa_xc``; the project's clock tree check failed (top ``clk_sys`` 373.2 ps, ``div2`` 424.2 ps), every other project check passed
+     - +169.0 (port), +146.3 (top)
+     - 0
+     - +9.2 (port), +9.7 (top)
+     - 0
+     - passed
+     - 4,551 partition die
+     -
+     - ``release_1_4.rst``
+   * - R4
+     - both
+     - 94c5b0b
+     - ``make signoff``, stopped in sign-off: 170 rows, 1694 sites; the top's div2 tree five levels deep again, ``clk_sys`` aimed at 413.6 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_4.rst``
+   * - T3
+     - both
+     - 94c5b0b
+     - trial: the partition at high synthesis effort (1685 sites), the top through routing on 4 threads; div2 tree four levels, clock tree check passed on the flow's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_4.rst``
+   * - R5
+     - both
+     - f78b683
+     - ``make signoff`` from a clean checkout, 5,728 s: SIGNOFF PASS at ``orewa_port`` and ``orewa_xc``, every project check passed (release 1.4)
+     - +173.2 (port), +162.8 (top)
+     - 0
+     - +9.9 (port), +8.4 (top)
+     - 0
+     - passed
+     - 4,477 partition die, 93,138 top die
+     - 11,460 a partition, 56,965 top
+     - ``release_1_4.rst``
 
 Short excerpts of the sign-off reports of S3, S4, W1 and W3, and the
-clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, the sign-off and project-check excerpts of G7 and G8, the sign-off excerpt of Q3, and the sign-off, project-check and release excerpts of Q4, are in ``excerpts/``. The floorplan picture ``orewa_xc_floorplan.png`` is drawn by ``make xc-floorplan-picture`` from Q4's top. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
-by ``make pictures`` from each level's final DEF, and the congestion maps
+clock-pair and clock-tree tables of C1, W1 and W3, the clock-tree tables of G1 and G3, the sign-off, clock-tree and clock-pair excerpts of G4, the sign-off and project-check excerpts of G7 and G8, the sign-off excerpt of Q3, the sign-off, project-check and release excerpts of Q4, and the sign-off, project-check and release excerpts of R5, are in ``excerpts/``. The floorplan picture ``orewa_xc_floorplan.png`` is drawn by ``make xc-floorplan-picture`` from R5's top. The pictures ``orewa_port_layout.png`` and ``orewa_xc_layout.png`` are drawn
+by ``make pictures`` from each level's final DEF in R5, and the congestion maps
 ``xc_congestion_*.png`` by ``make xc-congestion-pictures`` from the top's
 global-route database.
