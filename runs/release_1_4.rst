@@ -165,3 +165,19 @@ dropped and writes nothing. With the mutant on, ``mframe_moves``, ``mframe_moves
 meets a write-back on one context did not fire. No test can kill it, and
 the RTL keeps the term.
 
+Release runs and hand-off
+-------------------------
+
+On R5's build, one at a time with their own output folders:
+``signoff run --release`` at ``orewa_port`` SIGNOFF PASS, 29 checks in
+1,010 s, and at ``orewa_xc`` SIGNOFF PASS, 30 checks in 2,975 s, the record
+16 of 16 at both (``excerpts/orewa_port_release_R5.txt``,
+``excerpts/orewa_xc_release_R5.txt``). Their mutant checks judge the locked
+bench alone: 27 of 30 and 17 of 20 in the partition's draw, 26 of 30 and
+16 of 20 at the top. The locked bench never leaves a slot unvisited for
+long and never gives a protection command, so there the mutants that stop
+the sweep (``sweep_ready`` stuck at 0, one context's sweep stuck off, the
+sweep index moving on while held) and one of the commands survive; the
+patched bench's runs kill them in R5's draw. ``make handoff`` on the same
+build passed its checks and wrote the views of both levels (16 minutes).
+
